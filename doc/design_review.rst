@@ -1,0 +1,104 @@
+Platte-WHF design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: budgets, corners, the clock and power plans, and the design's
+own hazards. Each row gives the failing case, its severity, the fix now in
+the plan or the interface specification, and the test or run that covers
+it. Rows R1 to R11 come from the first round on the architecture, rows S1
+to S6 from a second round on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The pedestal loop written as a shifter, two adders and two muxes takes about 13.6 ns at the slow corner with margins, against 12.475 ns, and it cannot be pipelined.
+     - high
+     - One carry-save row into one carry-propagate adder, ``k`` one-hot, freeze and reset-load in one mux (about 8.8 ns).
+     - Slow-corner slack of the loop at the first synthesis and after placement, in runs/.
+   * - R2
+     - ``k`` written from 7 to 2 mid-traffic mixes two shifts, the pedestal drops by about 100 counts and the wire stays above threshold and frozen for good. A baseline step larger than the threshold does the same.
+     - high
+     - ``k`` travels with ``X >> k``; a freeze lasts at most 32 samples.
+     - Bench run ``pedestal``: ``k`` changed mid-traffic and a baseline step, later hits found.
+   * - R3
+     - With the freeze two samples late, the first samples above threshold pull the pedestal up and the charge of a clean pulse comes out a third low.
+     - medium
+     - The pedestal takes the sample delayed to stage 3, so each update is frozen by its own sample's compare.
+     - Bench run ``pedestal``: charge of a clean pulse equals the model's.
+   * - R4
+     - With 12-bit times, a quiet wire's old record matches a level-1 window or a neighbor hit 4,096 cycles later.
+     - high
+     - 18-bit times in the hub and the ring word, 18-bit differences, and a sweep that empties rings older than 2^16 cycles.
+     - Bench run ``quiet``: a wire quiet for more than 2^16 + 2^13 cycles, then an accept and a neighbor hit at the aliased time.
+   * - R5
+     - Clearing the counter at a bunch-counter reset makes a neighbor pair across the reset 1,074 cycles apart, so the segment is lost.
+     - medium
+     - The counter is never cleared; a reset records a mark, and times leave the block relative to a mark.
+     - Bench run ``times``.
+   * - R6
+     - In scan shift the partition's reset register is a scan flop, and the first 0 shifted through it clears the partition mid-shift.
+     - high
+     - The partition has a ``test_mode`` port and its reset register is a ``whf_reset_sync`` bypassed by it.
+     - Scan shift simulation through every chain of the final netlists.
+   * - R7
+     - With ready registered in the partition, a two-entry input buffer loses a record when a bank conflict holds the head for three cycles.
+     - high
+     - Ready latency of 2 in the interface, and a four-entry input buffer per partition.
+     - Bench run ``conflict``; the probe testbench's four-writes measurement.
+   * - R8
+     - A configuration packet cut by reset leaves its data word to be taken as a new header, which then writes a wrong register.
+     - medium
+     - Address and data words carry their own opcodes; an address must be followed by data in the next cycle, and every break discards and flags the packet.
+     - Bench runs ``config`` and ``reset``.
+   * - R9
+     - A second pulse that rises on the first one's tail after the eighth sample never gets a record.
+     - medium
+     - The finder stays armed after a hit closes for as long as ``y`` is above threshold.
+     - Bench run ``pileup``: pairs 8 to 12 samples apart.
+   * - R10
+     - The port-1 address registers were planned on the wrong face of the SRAM, and 50 um channels between banks cannot hold the north-south buses.
+     - medium
+     - Port-1 address registers in the hub, only read-data capture in the outer bands, 60 to 80 um bank channels, buses of partitions 0 and 3 round the array ends.
+     - Global route of the top without overflow, congestion map in runs/.
+   * - R11
+     - A registered ``ro_ready`` sends a word twice or halves the readout rate.
+     - medium
+     - ``ro_ready`` drives the output register's load enable and the FIFO pop directly.
+     - Bench run ``readout``: ``ro_ready`` toggling every cycle.
+   * - S1
+     - An accept just after a bunch-counter reset, converted by the mark that its window reaches back to, lands thousands of cycles too early.
+     - high
+     - The mark is chosen by ``T`` itself: the latest time not after the accept that reads ``T`` against the mark then in force; the offset is subtracted on 18 bits.
+     - Bench run ``times``.
+   * - S2
+     - With a short trigger latency the readout scan starts before the hits of its window have reached the rings, and the trailer reports no loss.
+     - high
+     - An event is held until the time counter has passed its window end by 128 cycles, the bound on the delay from the pins to a ring.
+     - Bench runs ``nocontention`` and ``workload`` (accepts right behind their hits); the probe testbench reports the longest delay.
+   * - S3
+     - One count of noise on a pulse tail re-arms the finder and splits one hit into two, both flagged.
+     - medium
+     - A re-armed rise must exceed a programmable rise minimum (reset value 8) above the lowest ``y`` since arming, and arming needs a falling ``y`` after the second-difference minimum.
+     - Bench run ``pileup``: the noisy-tail example gives one record with charge 636.
+   * - S4
+     - A readout stall longer than the sweep age deletes requested hits without a flag, and after 2^18 cycles new hits fall into the old window.
+     - medium
+     - Before each ring, an event whose window start is 2^15 cycles old ends its search and sets ``data lost`` in its trailer.
+     - Bench run ``readout``: a stall of more than 2^15 cycles.
+   * - S5
+     - A hit from before a bunch-counter reset, read out after it, leaves with a time against the new mark while its header gives ``T`` against the old one.
+     - medium
+     - Record times of an event are expressed against the event's mark; segment times against the mark in force at the hit.
+     - Bench run ``times``.
+   * - S6
+     - A ninth waiting accept has no defined outcome, and event numbers slip against the other ASICs.
+     - medium
+     - Every accept is numbered on arrival, a lost one too; the trailer flags a lost accept; an event-counter reset in the cycle of an accept acts first.
+     - Bench run ``readout``.

@@ -1,0 +1,265 @@
+Platte-WHF plan
+===============
+
+Platte-WHF is the hit finder and segment builder of the tracking-trigger
+front-end ASIC. One ASIC serves 32 sense wires of a drift chamber. Every
+12.475 ns (80.16 MHz, twice the 40.08 MHz bunch crossing) it takes one
+10-bit sample of each wire, finds pulses, stores the newest 64 hits of
+every wire in SRAM, builds a segment word when a new hit lines up with the
+newest hit of a neighbor wire, and reads out the hits around a level-1
+accept. The design is one clock domain in sky130hd. It is built as four
+hardened copies of one hit-finder partition (``whf_hitfind``) and a top
+level (``whf_top``) that holds eight 256x32 SRAM banks, the write crossbar,
+the segment builder, the readout engine, the configuration decoder and the
+time base.
+
+This page is the specification of the implementation: the pipeline, the
+clocking, the floorplan, and the sizes and margins behind them. What can be
+seen at the ports is defined in the interface specification.
+
+Data flow
+---------
+
+Samples enter at the south edge, 32 x 10 bits per cycle (2.57 GS/s). Each
+partition handles eight wires. Per wire, a four-stage pipeline forms the
+first and second differences, subtracts a tracked pedestal, compares with
+the wire's threshold and runs the hit finder. A closed hit becomes a 32-bit
+record (pile-up flag, wire, 12-bit time, 13-bit charge) in a four-entry
+per-wire FIFO, and a round-robin merger sends at most one record per cycle
+to the top.
+
+At the top, each partition's stream enters a four-entry input buffer. The
+time is extended to 18 bits and the wire becomes global. Wire ``w`` is
+stored in bank ``w mod 8``, so neighbor wires always sit in different
+banks. Each bank has its own round-robin arbiter, so up to four records are
+written in one cycle when they go to different banks. For every write, the
+segment builder looks up the newest entry of both neighbor rings and
+compares times. The readout engine waits until the window of a level-1
+accept is complete in the rings, then reads every ring from its newest
+entry backwards and sends the matching records between a header and a
+trailer.
+
+Partition pipeline
+------------------
+
+===========  ===================================================================
+stage        work
+===========  ===================================================================
+1            sample register at the partition input
+2            ``d1 = x[n] - x[n-1]``, ``y = x - floor(P / 64)``
+3            ``d2``, compare ``y > threshold``, ``floor(64 x / 2^k)`` with k one-hot
+loop         pedestal update, one cycle, frozen by the compare of its own sample
+4            hit finder state, record build
+5            record FIFO write
+6            merger output register (``hit_valid``, ``hit_data``)
+===========  ===================================================================
+
+Two recurrences cannot be pipelined: the pedestal update and the hit finder
+state. The pedestal loop is the one that sets the clock. Written directly,
+``P += (X >> k) - (P >> k)`` is a shifter, two 17-bit adders and two muxes,
+about 13.6 ns at the slow corner with margins, which misses 12.475 ns. We
+write it as one carry-save row (``P``, ``X >> k``, ``~(P >> k)`` and a
+carry-in of 1) feeding one carry-propagate adder. The shift amount ``k`` is
+held one-hot, so each shifter is one AND-OR level, ``X >> k`` is formed a
+stage earlier, and freeze and reset-load share one mux. This estimates at
+about 8.8 ns including the margins below, and the measured slack is given
+in the run records from the first synthesis on.
+
+Because ``k`` travels down the pipeline with ``X >> k``, both shifts of one
+update use the same ``k`` after a configuration write. The update is frozen
+by the compare of the same sample, so a pulse never pulls the pedestal up
+before the freeze. A freeze lasts at most 32 samples, so a baseline step
+larger than the threshold cannot freeze a wire for good.
+
+Top pipeline and ordering
+-------------------------
+
+Accepted writes are ordered by cycle and then by partition number (the
+write order). A lookup must see every write to its ring that comes before
+its own write in this order. We meet the rule without a forwarding
+network. When a write is accepted, the builder takes the write pointer and
+fill count of both neighbor rings as they stand at that point in the write
+order, which includes a same-cycle write from a lower-numbered partition.
+The lookup then reads exactly that address. A write reaches its SRAM edge
+no later than the earliest read edge of any lookup that must see it, and a
+ring is overwritten only after 64 more writes, so the address read still
+holds the right entry.
+
+Lookups queue per bank and finish out of order. A reorder buffer puts the
+results back into the write order, and segments leave in that order through
+a 16-entry FIFO, one per cycle.
+
+The readout engine holds an event until the time counter has passed the
+end of its window by 128 cycles. Without contention a hit reaches its ring
+15 cycles after its leading-edge sample. The worst waits on the way are the
+record FIFO (4 records behind 8 wires, 32 cycles), the input buffer and the
+bank arbiters (4 records at up to 4 cycles each, 16 cycles), which gives
+about 63 cycles. The 128-cycle bound leaves a factor of two for
+backpressure from the lookup queues. The probe testbench reports the
+longest delay it sees.
+
+Latency budget
+--------------
+
+From the cycle in which the leading-edge sample is at the south pins to the
+cycle in which its segment is at the north pins, without contention:
+
+=============================================  ======
+stage                                          cycles
+=============================================  ======
+partition input, differences, compare, finder  4
+rest of the eight-sample window                7
+record FIFO and merger output register         2
+crossbar skid register and arbitration         2
+lookup request register                        1
+bank read (request to captured data)           4
+window compare and segment register            1
+segment FIFO and north output register         2
+total                                          23
+=============================================  ======
+
+The level-1 trigger budget allows 28 cycles. The bench measures the value
+on the RTL (``FIGURE segment_latency``).
+
+Clocking, reset and modes
+-------------------------
+
+One clock, ``clk``, comes from an off-block PLL at 80.16 MHz and enters at
+the north centre of the top. Timing must hold at ss, 1.60 V, 100 C for
+setup and hold, and at the fast corner for hold. The margins are 0.40 ns of
+setup and 0.05 ns of hold uncertainty, and 5% on-chip variation on cells
+and nets (10% on the SRAMs, whose models are typical only).
+
+=======  ========  ==========  ============  ============
+mode     period    ``scan_en``  ``test_mode``  use
+=======  ========  ==========  ============  ============
+func     12.475 ns  0           0             operation
+shift    50 ns     1           1             scan shift at 20 MHz
+=======  ========  ==========  ============  ============
+
+``rst_n`` is asserted asynchronously and released through
+``whf_reset_sync``, two flops that ``test_mode`` bypasses. The released
+reset is registered once more at the input of each partition in a second
+``whf_reset_sync``, so the partition has a ``test_mode`` port too. Without
+that bypass the partition's reset register would be a scan flop, and the
+first 0 shifted through it would clear the partition in mid-shift. The
+minimum reset length of 16 cycles covers both synchronizers (4 cycles), the
+sample history (3 cycles) and the bank pipelines.
+
+Every register group with a common enable (record FIFOs, integrators,
+configuration registers, bank-local registers, queues and output FIFOs) is
+clocked through ``whf_clock_gate``, which wraps the kit's
+``sdlclkp`` with its scan enable tied to ``scan_en``. Every flop is replaced
+by a scan flop after synthesis. Each partition has two chains and the top
+eight: chain ``k`` runs through chain ``k mod 2`` of partition ``k / 2``,
+then a lock-up latch, then an equal share of the top's own flops.
+
+Floorplan
+---------
+
+The utilization at the floorplan counts every instance over the core area:
+50% in the partition and 46% at the top, counting the SRAMs and the
+partitions. With the estimates of the architecture (about 0.17 mm2 of
+partition cells, 0.13 mm2 of top cells, and 479.78 x 397.5 um for each
+SRAM) this gives:
+
+==============  =========================================  ======================
+level           area counted                               outline (about 2:1)
+==============  =========================================  ======================
+``whf_hitfind``  0.17 mm2 / 0.50 = 0.34 mm2                 840 x 420 um
+``whf_top``      8 x 0.1907 + 4 x 0.353 + 0.13 = 3.07 mm2   3.7 x 1.85 mm (45%)
+==============  =========================================  ======================
+
+The outlines are recomputed from the synthesized areas by the flow's
+floorplan script and fixed at RTL freeze.
+
+From south to north the top holds:
+
+- the four partitions in one row along the south edge, in wire order, with
+  channels of at most 50 um between them (4 x 840 + 3 x 50 = 3,510 um). Each
+  partition's sample pins lie on its south edge, right above the die pins
+  of its wires, and its hit, configuration, clock, reset and scan pins on
+  its north edge;
+- a south band with the port-1 read-data capture registers of the lower
+  bank row;
+- the lower bank row (banks 0 to 3, west to east), mirrored about x (MX) so
+  that port 0 faces north into the hub;
+- the hub, a horizontal band with the crossbar, the ring pointers, the
+  segment builder, the readout engine, the configuration decoder, the time
+  base and the port-1 address registers (the macro's ``addr1`` pins lie
+  mostly on its port-0 face);
+- the upper bank row (banks 4 to 7), unflipped (R0), port 0 facing south;
+- a north band with the port-1 read-data capture registers of the upper
+  row, the output FIFOs and the north port registers.
+
+The bank array is centred, 4 x 479.78 + 3 x 70 = 2,129 um wide, with 60 to
+80 um channels between banks and a 10 um halo. The lower channels carry
+about 380 north-south wires, which 50 um channels could not hold. The SRAMs
+block met1 to met4, so every north-south wire takes a channel or goes round
+the array. The hit buses of ``u_hitfind_1`` and ``u_hitfind_2`` come up
+through the channels between the lower banks, those of ``u_hitfind_0`` and
+``u_hitfind_3`` outside the ends of the array. Channel mouths carry soft
+placement blockages so that the placer does not fill them with logic.
+
+The partition routes on met1 to met4 and has its supply pins on met4. The
+top routes on met1 to met5 and joins the partitions and the SRAM supply
+pins (``vccd1``, ``vssd1`` on met4) with met5 straps in macro grids. The
+top is fed where the chip grid meets it, at its west and east edges. The
+static IR drop is at most 1% in a partition and 2% at the top, so that the
+sum stays within the 3% per rail of the specification. At 5 mW per SRAM
+(an estimate, since the SRAM models are typical only) and up to about
+30 mW per partition, the split holds with met5 straps at a 50 um pitch.
+
+Read path of a bank
+-------------------
+
+Every bank has registers on both SRAM ports (address, data, selects) at
+the SRAM pins, and a capture register on both read outputs, also at the
+pins. The SRAM registers its inputs at the rising edge and its read data is
+valid about 0.5 ns after the following falling edge (typical view), so a
+capture at the next rising edge has about 5.5 ns in hand, and about 4.7 ns
+after a 10% derate and the setup uncertainty. A read takes 4 cycles for
+every bank and both ports: request register, bank-local address register,
+SRAM edge, bank-local capture, hub return register. The specification's
+limit is 6 cycles.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: samples 5.0 ns of input
+delay, fast commands and level-1 accepts 5.6 ns, segment and readout ports
+6.2 ns in and out (``ro_ready`` takes the readout budget), scan ports
+6.2 ns in ``func`` and 20 ns in ``shift``. All count from the mean clock
+arrival at the port registers. The partition's budgets are derived from the
+floorplan in its sign-off configuration: every partition port is
+registered on both sides, except ``sample_in``, which comes straight from
+the top's sample pins.
+
+Sizes
+-----
+
+==============  ==============  ==============
+level           cells (plan)    ceiling
+==============  ==============  ==============
+``whf_hitfind``  16,000 at 8      32,000
+``whf_top``      13,000 own       26,000
+placed          about 77,000     with 8 SRAMs
+==============  ==============  ==============
+
+``WIRES`` is set, after the first synthesis, to the value in 6, 8 or 10
+that brings the partition nearest 16,000 cells. The counts of the first
+synthesis are recorded in the run records.
+
+Verification
+------------
+
+The reference model (``model/``) follows the interface specification at
+transaction level and writes the expected results of every case in
+``tests/cases``. The top bench (``tb/whf_tb.sv``) is self-checking from the
+specification, with at most twelve runs that take under 40 seconds
+together. The sustained workload drives all 32 wires in every cycle with
+hits on all four partitions, bank conflicts, pile-up and level-1 accepts,
+and prints ``FIGURE samples_per_cycle``. The run without contention prints
+``FIGURE segment_latency``. A probe testbench measures each bank's read
+latency from the builder's request register to the hub return register,
+and shows four hit writes in one cycle.
