@@ -112,10 +112,10 @@ with ``X = 64 * x[m]`` and the wire's partition time constant ``k``:
 - ``P[m] = P[m-1] + floor(X / 2^k) - floor(P[m-1] / 2^k)``.
 
 The update for sample ``m`` is frozen when ``a[m]`` is true and fewer than
-32 consecutive updates before it were frozen. So a pulse freezes the
-pedestal for at most 32 samples, after which it tracks again even while the
-wire stays above threshold, and the count starts again at the first sample
-below threshold. A baseline step larger than the threshold therefore costs
+32 updates have been frozen since the last sample with ``a`` false (or since
+reset). So a pulse freezes the pedestal for at most 32 samples, after which
+it tracks again for as long as the wire stays above threshold, and the count
+starts again at the first sample below threshold. A baseline step larger than the threshold therefore costs
 at most 32 samples of tracking and can never freeze a wire for good.
 
 Each update uses one value of ``k`` for both of its shifts. A write to
@@ -179,10 +179,11 @@ bits       field
 =========  ==========================================================
 
 Each wire has a four-entry record FIFO. A record that finds its FIFO full is
-dropped, and ``hit_dropped`` is high for one cycle (one pulse for all the
+dropped, even when the merger takes a record from that FIFO in the same
+cycle, and ``hit_dropped`` is high for one cycle (one pulse for all the
 records dropped in one cycle). A round-robin merger takes at most one record
 per cycle: it serves the non-empty FIFOs in wire order, starting after the
-wire it served last. Records of one wire leave in the order they were sent.
+wire it served last (with wire 0 first after reset). Records of one wire leave in the order they were sent.
 
 Partition ports
 ---------------
