@@ -262,8 +262,8 @@ the newest time's bits [17:12] is 17 or more (modulo 64). So a ring is
 never emptied before its newest hit is 2^16 cycles old, and always before
 it is 2^16 + 2^13. No stored time can therefore alias.
 
-When the design cannot take more records (a lookup queue or the builder's
-reorder buffer is nearly full), the arbiters grant nothing, the input
+When the design cannot take more records (a lookup queue is nearly full),
+the arbiters grant nothing, the input
 buffers fill and ``hit_ready`` falls. Records then wait in the partition
 FIFOs and, when those are full, are dropped.
 
@@ -275,9 +275,9 @@ the newest entry of ring ``w-1`` (left) and of ring ``w+1`` (right). Wire 0
 has no left neighbor and wire 31 no right one. A lookup sees exactly the
 writes to its ring that come before its own write in the write order,
 including a write in the same cycle from a lower-numbered partition, and
-none after it. An empty ring never matches. Lookups of one bank queue in a
-per-bank queue, are read from the bank's port 1 first and from port 0 when
-it is not writing, and may complete in any order.
+none after it. An empty ring never matches. The lookups of one grant cycle
+wait together in per-bank queues and are read in one cycle, from each
+bank's port 1 first and from port 0 when it is not writing.
 
 The side matches when ``|t - t_n| <= window``, with ``t_n`` the neighbor's
 time, the difference taken on 18 bits, and the window from 0 to 31. When

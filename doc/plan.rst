@@ -80,14 +80,20 @@ its own write in this order. We meet the rule without a forwarding
 network. When a write is accepted, the builder takes the write pointer and
 fill count of both neighbor rings as they stand at that point in the write
 order, which includes a same-cycle write from a lower-numbered partition.
-The lookup then reads exactly that address. A write reaches its SRAM edge
-no later than the earliest read edge of any lookup that must see it, and a
-ring is overwritten only after 64 more writes, so the address read still
-holds the right entry.
+The lookup then reads exactly that address. A write reaches its SRAM at
+the edge that ends the second cycle after its grant, one edge before the
+earliest read edge of any lookup that must see it, and a ring is overwritten
+only after 64 more writes, so the address read still holds the right entry.
+The extra edge matters because the SRAM returns unknown data when one edge
+reads and writes the same address.
 
-Lookups queue per bank and finish out of order. A reorder buffer puts the
-results back into the write order, and segments leave in that order through
-a 16-entry FIFO, one per cycle.
+The lookups of one grant cycle form a row, kept in a queue per bank. A row
+is issued only when every bank it touches can take its part in that cycle,
+so every lookup of the row returns exactly 4 cycles later and the results
+come back in write order without a reorder buffer. While a waiting row
+needs both ports of a bank, that bank's arbiter grants no write, so rows do
+not starve behind writes. Segments leave in write order through a 16-entry
+FIFO, one per cycle.
 
 The readout engine holds an event until the time counter has passed the
 end of its window by 128 cycles. Without contention a hit reaches its ring
