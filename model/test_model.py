@@ -1,0 +1,274 @@
+"""Unit tests of the reference model, with expectations worked out by hand."""
+
+import unittest
+
+from hitfinder import Channel, WireSettings
+from stimulus import Step, compress, pack, unpack
+from whf_model import (EpochState, ModelError, Options, Registers, Timeline, decode_commands,
+                       simulate)
+
+RESET = 16
+ORIGIN = RESET + 2
+CLEAN = (70, 190, 250, 210, 160, 115, 80, 52, 33, 20, 11, 5, 2)
+CLEAN_CHARGE = 70 + 190 + 250 + 210 + 160 + 115 + 80 + 52
+
+
+def run_channel(samples, settings, reset_sample=None, first_cycle=-1):
+    """Feed one wire: a few reset loads, then samples from first_cycle on."""
+    channel = Channel(0)
+    for _ in range(4):
+        channel.load(samples[0] if reset_sample is None else reset_sample)
+    records = []
+    for offset, sample in enumerate(samples):
+        cycle = first_cycle + offset
+        records += channel.step(sample, cycle, settings if cycle >= 0 else WireSettings())
+    return records, channel
+
+
+def stimulus(length, pulses=(), commands=(), accepts=(), ready_low=(), baseline=100):
+    """Steps for a run of ``length`` cycles after a 16-cycle reset. Cycles are counted
+    from cycle 0 of the specification."""
+    samples = {}
+    for wire, cycle, shape in pulses:
+        for index, value in enumerate(shape):
+            samples.setdefault(cycle + index, {})[wire] = baseline + value
+    commands = dict(commands)
+    accepts = dict(accepts)
+    edges = {first for first, _ in ready_low} | {last for _, last in ready_low}
+    busy = set(samples) | set(commands) | set(accepts)
+    marks = sorted(busy | {c + 1 for c in busy} | edges | {-ORIGIN, -2, length})
+    steps = []
+    for first, last in zip(marks, marks[1:]):
+        if first >= length:
+            break
+        command = commands.get(first)
+        stamp = accepts.get(first)
+        ready = int(not any(a <= first < b for a, b in ready_low))
+        values = tuple(samples.get(first, {}).get(wire, baseline) for wire in range(32))
+        step = Step(samples=values, fcmd_valid=int(command is not None), fcmd_data=command or 0,
+                    l1a_valid=int(stamp is not None), l1a_time=stamp or 0, ro_ready=ready,
+                    rst_n=int(first >= -2))
+        if first in busy:
+            steps.append(step)
+            first += 1
+            step = Step(samples=(baseline,) * 32, ro_ready=ready, rst_n=step.rst_n)
+        while first < last:
+            count = min(last - first, 65536)
+            steps.append(Step(step.samples, ro_ready=step.ro_ready, rst_n=step.rst_n,
+                              repeat=count - 1))
+            first += count
+    return compress(steps)
+
+
+def header(stamp, number):
+    return (63 << 25) | (stamp << 13) | number
+
+
+def trailer(count, number, flags=0):
+    return (1 << 31) | (63 << 25) | (count << 13) | flags | (number & 0x7F)
+
+
+def record(wire, time, charge, pile=0):
+    return (pile << 31) | (wire << 25) | ((time & 0xFFF) << 13) | charge
+
+
+def words(prediction):
+    return [word for _, word in prediction.readout]
+
+
+class HitFinderTest(unittest.TestCase):
+    def test_worked_example(self):
+        settings = WireSettings(threshold=20, rise_min=8)
+        pulse = [0, 60, 140, 120, 90, 70, 71, 50, 35, 25, 15, 0, 0, 0]
+        records, _ = run_channel([0] + pulse, settings)
+        self.assertEqual(len(records), 1)
+        self.assertEqual(records[0].charge, 636)
+        self.assertEqual(records[0].time, 1)
+        self.assertFalse(records[0].pile)
+
+    def test_history_sample_is_no_crossing(self):
+        # Above threshold already in cycle -1: no rising crossing in cycle 0
+        settings = WireSettings()
+        records, _ = run_channel([300, 300, 300, 300] + [100] * 20, settings, reset_sample=100)
+        self.assertEqual(records, [])
+        # Low in cycle -1 and high in cycle 0: a hit at cycle 0
+        records, _ = run_channel([100, 300, 300, 300] + [100] * 20, settings, reset_sample=100)
+        self.assertEqual([r.time for r in records], [0])
+
+    def test_pedestal_after_reset(self):
+        # P = 64 x during reset, and y uses the pedestal three samples back
+        _, channel = run_channel([123] * 6, WireSettings())
+        self.assertEqual(channel.pedestal, [64 * 123] * 3)
+
+    def test_pedestal_update(self):
+        # k = 2: P = P + floor(64 x / 4) - floor(P / 4), from 6400 towards x = 110
+        _, channel = run_channel([100] * 5 + [110], WireSettings(k=2), reset_sample=100)
+        self.assertEqual(channel.pedestal[0], 6400 + 64 * 110 // 4 - 6400 // 4)
+
+    def test_freeze_lasts_32_samples(self):
+        # A step of 100 above a baseline of 100 with k = 4: one hit of 8 x 100, then the
+        # pedestal is frozen for 32 samples and tracks again although y stays above 40
+        samples = [100] * 5 + [200] * 40
+        records, channel = run_channel(samples, WireSettings(), reset_sample=100)
+        self.assertEqual([(r.time, r.charge, r.pile) for r in records], [(4, 800, False)])
+        pedestal = 6400
+        for _ in range(40 - 32):
+            pedestal = pedestal + 64 * 200 // 16 - pedestal // 16
+        self.assertEqual(channel.pedestal[0], pedestal)
+
+    def test_rise_minimum(self):
+        base = [0, 100, 200, 150, 110, 90, 88, 86, 84, 82]
+        tail = [80, 70, 55, 40, 25, 10, 0, 0]
+        settings = WireSettings(threshold=40, rise_min=8)
+        below, _ = run_channel([0] + base + [89] + tail, settings, reset_sample=0)
+        at, _ = run_channel([0] + base + [90] + tail, settings, reset_sample=0)
+        self.assertEqual([(r.time, r.pile) for r in below], [(1, False)])
+        self.assertEqual([(r.time, r.pile) for r in at], [(1, False), (10, True)])
+
+    def test_pile_up_inside_window(self):
+        # A rise of 8 in the sixth sample cuts the open hit short: both records flagged
+        pulse = [0, 100, 200, 150, 110, 90, 98, 80, 60, 40, 20, 10, 0, 0, 0, 0, 0, 0]
+        records, _ = run_channel([0] + pulse, WireSettings(), reset_sample=0)
+        self.assertEqual([(r.time, r.pile, r.close) for r in records],
+                         [(1, True, 6), (6, True, 13)])
+        self.assertEqual(records[0].charge, 100 + 200 + 150 + 110 + 90)
+
+    def test_disabled_wire(self):
+        records, _ = run_channel([100, 100] + [100 + v for v in CLEAN] + [100] * 5,
+                                 WireSettings(enable=False), reset_sample=100)
+        self.assertEqual(records, [])
+
+
+class CommandTest(unittest.TestCase):
+    def test_packets(self):
+        commands = [(10, 0x3005), (11, 0x4123),      # write
+                    (20, 0x3006), (22, 0x4001),      # gap: both discarded
+                    (30, 0x4002),                    # orphan
+                    (40, 0x3050), (41, 0x1000),      # address then bunch-counter reset
+                    (50, 0x3051), (51, 0x7000)]      # reserved opcode breaks the packet
+        decoded = decode_commands(commands)
+        self.assertEqual(decoded.writes, [(11, 0x005, 0x123)])
+        self.assertEqual(decoded.discards, [21, 22, 30, 41, 51])
+        self.assertEqual(decoded.bcrs, [41])
+
+    def test_register_fields(self):
+        registers = Registers([(5, 0x003, 0xC2A), (5, 0x041, 0x00F), (5, 0x050, 0x3F),
+                               (5, 0x060, 0x001)], delay=0)
+        settings = registers.settings(3, 10)
+        self.assertEqual((settings.enable, settings.threshold), (True, 0x02A))
+        self.assertEqual(registers.settings(9, 10).k, 7)
+        self.assertEqual(registers.value("window", 10), 31)
+        self.assertEqual(registers.value("window", 4), 4)
+
+
+class TimeTest(unittest.TestCase):
+    def conversion(self, bcrs, cycle, stamp):
+        state = EpochState(None, decode_commands([(b, 0x1000) for b in bcrs]), None, [], Options())
+        return state.convert(cycle, stamp)
+
+    def test_conversion(self):
+        # Current mark 3000, previous 1000
+        self.assertEqual(self.conversion([1000, 3000], 3006, 2), (3000, 3002))
+        self.assertEqual(self.conversion([1000, 3000], 3005, 1990), (1000, 2990))
+        # An accept in the cycle of a bunch-counter reset uses the marks before it
+        self.assertEqual(self.conversion([1000, 3000, 4000], 4000, 0), (3000, 3000))
+        # No reset yet: both marks are 0
+        self.assertEqual(self.conversion([], 5000, 100), (0, 4196))
+
+
+class ReadoutTest(unittest.TestCase):
+    def test_event_words(self):
+        steps = stimulus(1500, pulses=[(3, 200, CLEAN), (4, 203, CLEAN)], accepts=[(400, 256)])
+        prediction = simulate(steps)
+        self.assertEqual(words(prediction), [
+            header(256, 0),
+            record(3, 200, CLEAN_CHARGE),
+            record(4, 203, CLEAN_CHARGE),
+            trailer(2, 0)])
+        # Wire 4 finds wire 3 three cycles earlier: left match, dt 3
+        segment = (4 << 26) | (203 << 14) | (1 << 13) | (3 << 6)
+        self.assertEqual(prediction.segments, [(0, segment)])
+
+    def test_window_and_hold(self):
+        # Offset 64 and width 32: [t_a - 64, t_a - 32) takes 200 but not 232
+        steps = stimulus(1500, pulses=[(3, 200, CLEAN), (5, 232, CLEAN)], accepts=[(300, 264)])
+        self.assertEqual(words(simulate(steps)),
+                         [header(264, 0), record(3, 200, CLEAN_CHARGE), trailer(1, 0)])
+
+    def test_event_counter_reset_with_accept(self):
+        steps = stimulus(2000, accepts=[(100, 50), (200, 50), (300, 50)],
+                         commands=[(300, 0x2000)])
+        numbers = [word & 0x1FFF for word in words(simulate(steps)) if not word >> 31]
+        self.assertEqual(numbers, [0, 1, 0])
+
+    def test_lost_accept(self):
+        # Ten accepts while ro_ready is low behind an event of 20 records: eight wait and the
+        # tenth is lost, so numbers run 0 to 8, then 10
+        pulses = [(wire, 100, CLEAN) for wire in range(0, 32, 2)]
+        pulses += [(wire, 120, CLEAN) for wire in range(0, 8, 2)]
+        accepts = [(400, 164)] + [(500 + 10 * i, 50) for i in range(9)] + [(2500, 50)]
+        commands = [(10, 0x3052), (11, 0x4040)]
+        steps = stimulus(6000, pulses=pulses, accepts=accepts, commands=commands,
+                         ready_low=[(300, 1000)])
+        prediction = simulate(steps)
+        headers = [word & 0x1FFF for word in words(prediction) if word >> 25 == 63]
+        self.assertEqual(headers, [0, 1, 2, 3, 4, 5, 6, 7, 8, 10])
+        first_trailer = next(word for word in words(prediction) if word >> 25 == 0x7F)
+        self.assertEqual(first_trailer, trailer(20, 0, flags=1 << 9))
+
+    def test_packet_discard_flag(self):
+        steps = stimulus(1500, commands=[(10, 0x4001)], accepts=[(300, 50), (800, 50)])
+        trailers = [word for word in words(simulate(steps)) if word >> 25 == 0x7F]
+        self.assertEqual(trailers, [trailer(0, 0, flags=1 << 7), trailer(0, 1)])
+
+
+class OrderTest(unittest.TestCase):
+    def test_same_cycle_neighbors_are_alternatives(self):
+        # Wires 7 and 8 sit in different partitions and fire together: one of the two
+        # writes sees the other, and the model cannot tell which
+        steps = stimulus(1500, pulses=[(7, 200, CLEAN), (8, 200, CLEAN)])
+        segments = simulate(steps).segments
+        left = (8 << 26) | (200 << 14) | (1 << 13)
+        right = (7 << 26) | (200 << 14) | (1 << 12)
+        self.assertEqual(sorted(segments), [(0x100, right), (0x100, left)])
+
+    def test_open_readout_timing_is_an_error(self):
+        # A reset while the readout streams freely cuts an event at a point the model
+        # cannot place
+        steps = stimulus(350, pulses=[(wire, 100, CLEAN) for wire in range(32)],
+                         accepts=[(200, 164)])
+        steps += stimulus(400)
+        with self.assertRaises(ModelError):
+            simulate(steps)
+
+
+class SweepTest(unittest.TestCase):
+    def test_stale_entry_after_wrap(self):
+        alias = 1 << 18
+        steps = stimulus(alias + 2000, pulses=[(4, 100, CLEAN), (5, alias + 102, CLEAN)],
+                         accepts=[(alias + 300, 144)])
+        prediction = simulate(steps)
+        self.assertEqual(words(prediction),
+                         [header(144, 0), record(5, 102, CLEAN_CHARGE), trailer(1, 0)])
+        self.assertEqual(prediction.segments, [])
+
+
+class StimulusTest(unittest.TestCase):
+    def test_round_trip(self):
+        step = Step(samples=tuple(range(0, 1024, 32)), fcmd_valid=1, fcmd_data=0xABCD,
+                    l1a_valid=1, l1a_time=0x123, ro_ready=0, rst_n=1, repeat=65535)
+        text = pack(step)
+        self.assertEqual(len(text), 92)
+        self.assertEqual(unpack(text), step)
+        self.assertEqual(int(text, 16) >> 352, 65535)
+        self.assertEqual((int(text, 16) >> 10) & 0x3FF, 32)
+
+    def test_timeline(self):
+        steps = stimulus(100) + stimulus(50)
+        timeline = Timeline(steps)
+        self.assertEqual([(epoch.origin, epoch.end) for epoch in timeline.epochs],
+                         [(ORIGIN, ORIGIN + 100), (2 * ORIGIN + 100, 2 * ORIGIN + 150)])
+
+
+if __name__ == "__main__":
+    unittest.main()

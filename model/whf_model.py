@@ -1,0 +1,983 @@
+"""Transaction-level reference model of whf_top, for the bench cases."""
+
+import bisect
+import itertools
+from collections import Counter, defaultdict, deque
+from dataclasses import dataclass, field
+
+from hitfinder import Channel, WireSettings
+
+TIME_MOD = 1 << 18
+TIME_HALF = 1 << 17
+WIRES = 8
+PARTITIONS = 4
+WIRE_COUNT = WIRES * PARTITIONS
+BANKS = 8
+RING_DEPTH = 64
+RECORD_FIFO_DEPTH = 4
+ACCEPT_QUEUE = 8
+EVENT_MASK = (1 << 13) - 1
+FRAME_WIRE = 63
+HOLD_CYCLES = 128
+DATA_LOST_AGE = 1 << 15
+SWEEP_AGE_BLOCKS = 17
+SWEEP_BLOCK_SHIFT = 12
+
+# Bounds on what the specification leaves to the implementation
+WRITE_BOUND = 128           # pins to ring
+LOOKUP_BOUND = 24           # write to lookup data
+SEGMENT_BOUND = 48          # write to seg_valid
+SWEEP_PERIOD = 40           # one visit per ring every 32 cycles, plus pipeline
+SLOW_READ = 8               # one readout read: the wait for a port and the bank latency
+SEGMENT_FIFO_SAFE = 8       # predicted segment backlog above which a drop is possible
+
+DEFAULTS = {"window": 4, "offset": 64, "width": 32, "rise_min": 8, "k": 4,
+            "enable": True, "threshold": 40}
+
+OPCODE_BCR = 1
+OPCODE_ECR = 2
+OPCODE_ADDRESS = 3
+OPCODE_DATA = 4
+
+FLAG_BITS = {"hits": 12, "segments": 11, "accept": 9, "lost": 8, "packet": 7}
+
+
+class ModelError(Exception):
+    """The case depends on timing that the specification does not fix."""
+
+
+@dataclass
+class Options:
+    config_delay: int = 0       # cycles after the data word at which a write acts (-4 to 8)
+    arm_rule: str = "state"     # see hitfinder.Channel
+    slack: int = 2              # write-order margin between neighbor writes, in cycles
+    stall: int = 0              # cycles for which the top may hold off records under load
+
+
+def signed18(value):
+    return ((value + TIME_HALF) % TIME_MOD) - TIME_HALF
+
+
+# Stimulus timeline
+
+@dataclass
+class Epoch:
+    index: int
+    origin: int                 # bench cycle of cycle 0
+    end: int                    # bench cycle of the next reset assertion, or the end
+    commands: list = field(default_factory=list)    # (cycle, fcmd_data)
+    accepts: list = field(default_factory=list)     # (cycle, T)
+
+    @property
+    def last_cycle(self):
+        return self.end - self.origin
+
+
+class Timeline:
+    def __init__(self, steps):
+        self.steps = steps
+        self.starts = []
+        bench = 0
+        for step in steps:
+            self.starts.append(bench)
+            bench += step.cycles
+        self.total = bench
+
+        # Resets and epochs
+        releases = []
+        asserts = []
+        low = True
+        for start, step in zip(self.starts, steps):
+            if step.rst_n and low:
+                releases.append(start)
+                low = False
+            elif not step.rst_n and not low:
+                asserts.append(start)
+                low = True
+        self.asserts = asserts
+        self.epochs = []
+        for index, release in enumerate(releases):
+            later = [a for a in asserts if a > release]
+            end = later[0] if later else self.total
+            self.epochs.append(Epoch(index, release + 2, end))
+
+        # Fast commands and accepts
+        for start, step in zip(self.starts, steps):
+            if not step.rst_n or not (step.fcmd_valid or step.l1a_valid):
+                continue
+            for bench in range(start, start + step.cycles):
+                epoch = self.epoch_at(bench)
+                if epoch is None:
+                    continue
+                cycle = bench - epoch.origin
+                if step.fcmd_valid:
+                    epoch.commands.append((cycle, step.fcmd_data))
+                if step.l1a_valid:
+                    epoch.accepts.append((cycle, step.l1a_time))
+
+    def epoch_at(self, bench):
+        """The epoch whose cycle 0 or later contains this bench cycle, else None."""
+        for epoch in self.epochs:
+            if epoch.origin <= bench < epoch.end:
+                return epoch
+        return None
+
+    def phase(self, bench):
+        """(epoch, cycle) for a bench cycle with rst_n high, cycle possibly -2 or -1."""
+        for epoch in self.epochs:
+            if epoch.origin - 2 <= bench < epoch.end:
+                return epoch, bench - epoch.origin
+        return None, None
+
+    def ready_runs(self):
+        return [(start, step.cycles, step.ro_ready, step.rst_n)
+                for start, step in zip(self.starts, self.steps)]
+
+
+# Configuration
+
+@dataclass
+class Commands:
+    writes: list            # (cycle, address, data)
+    discards: list          # cycles
+    bcrs: list              # cycles
+    ecrs: list              # cycles
+
+
+def decode_commands(commands):
+    writes, discards, bcrs, ecrs = [], [], [], []
+    pending = None
+    for cycle, data in commands:
+        opcode = data >> 12
+        payload = data & 0xFFF
+        if pending is not None and pending[0] != cycle - 1:
+            discards.append(pending[0] + 1)
+            pending = None
+        if opcode == OPCODE_DATA:
+            if pending is not None:
+                writes.append((cycle, pending[1], payload))
+                pending = None
+            else:
+                discards.append(cycle)
+            continue
+        if pending is not None:
+            discards.append(cycle)
+            pending = None
+        if opcode == OPCODE_ADDRESS:
+            pending = (cycle, payload)
+        elif opcode == OPCODE_BCR:
+            bcrs.append(cycle)
+        elif opcode == OPCODE_ECR:
+            ecrs.append(cycle)
+    if pending is not None:
+        discards.append(pending[0] + 1)
+    return Commands(writes, discards, bcrs, ecrs)
+
+
+class Registers:
+    """Register values of one epoch as a function of the cycle at which they are used."""
+
+    def __init__(self, writes, delay):
+        self.delay = delay
+        self.wire = [[(-1 << 40, DEFAULTS["enable"], DEFAULTS["threshold"])] for _ in range(WIRE_COUNT)]
+        self.k = [[(-1 << 40, DEFAULTS["k"])] for _ in range(PARTITIONS)]
+        self.top = {name: [(-1 << 40, DEFAULTS[name])] for name in ("rise_min", "window", "offset", "width")}
+        for cycle, address, data in writes:
+            when = cycle + delay
+            if address < WIRE_COUNT:
+                self.wire[address].append((when, bool(data >> 11 & 1), data & 0x3FF))
+            elif 0x40 <= address < 0x40 + PARTITIONS:
+                self.k[address - 0x40].append((when, data & 7))
+            elif address == 0x44:
+                self.top["rise_min"].append((when, data & 0x3FF))
+            elif address == 0x50:
+                self.top["window"].append((when, data & 0x1F))
+            elif address == 0x51:
+                self.top["offset"].append((when, data & 0xFFF))
+            elif address == 0x52:
+                self.top["width"].append((when, data & 0xFFF))
+        self.changes = [sorted({when for when, *_ in self.wire[w]}
+                               | {when for when, _ in self.k[w // WIRES]}
+                               | {when for when, _ in self.top["rise_min"]})
+                        for w in range(WIRE_COUNT)]
+
+    @staticmethod
+    def lookup(history, cycle):
+        value = history[0]
+        for entry in history:
+            if entry[0] <= cycle:
+                value = entry
+        return value
+
+    def value(self, name, cycle):
+        return self.lookup(self.top[name], cycle)[1]
+
+    def values_between(self, name, first, last):
+        values = {self.value(name, first)}
+        for when, value in self.top[name]:
+            if first < when <= last:
+                values.add(value)
+        return values
+
+    def settings(self, wire, cycle):
+        _, enable, threshold = self.lookup(self.wire[wire], cycle)
+        k = self.lookup(self.k[wire // WIRES], cycle)[1]
+        return WireSettings(enable, threshold, k, self.value("rise_min", cycle))
+
+    def next_change(self, wire, cycle):
+        changes = self.changes[wire]
+        index = bisect.bisect_right(changes, cycle)
+        return changes[index] if index < len(changes) else None
+
+
+RESET_SETTINGS = WireSettings()
+
+
+# Hit finding
+
+def find_hits(timeline, registers, arm_rule):
+    """Records of every epoch, in close order: {epoch index: [Record]}."""
+    channels = [Channel(wire, arm_rule) for wire in range(WIRE_COUNT)]
+    records = defaultdict(list)
+    for start, step in zip(timeline.starts, timeline.steps):
+        for wire in range(WIRE_COUNT):
+            run_wire(channels[wire], step.samples[wire], start, step.cycles, step.rst_n,
+                     timeline, registers, records)
+    for epoch_records in records.values():
+        epoch_records.sort(key=lambda record: (record.close, record.wire))
+    return records
+
+
+def run_wire(channel, sample, start, count, rst_n, timeline, registers, records):
+    bench = start
+    end = start + count
+    wire = channel.wire
+    while bench < end:
+        epoch, cycle = (None, None) if not rst_n else timeline.phase(bench)
+        if epoch is None or cycle <= -2:
+            # Reset: four loads settle the whole history
+            if epoch is None:
+                stop = end
+            else:
+                stop = min(end, epoch.origin - 1)
+            for _ in range(min(stop - bench, 4)):
+                channel.load(sample)
+            bench = stop
+            continue
+        if cycle == -1:
+            channel.step(sample, -1, RESET_SETTINGS)
+            bench += 1
+            continue
+        regs = registers[epoch.index]
+        stop = min(end, epoch.end)
+        while bench < stop:
+            cycle = bench - epoch.origin
+            before = channel.state()
+            found = channel.step(sample, cycle, regs.settings(wire, cycle))
+            bench += 1
+            if found:
+                records[epoch.index].extend(found)
+            elif channel.state() == before:
+                # Nothing moves until the settings change
+                change = regs.next_change(wire, cycle)
+                limit = stop if change is None else min(stop, epoch.origin + change)
+                bench = max(bench, limit)
+
+
+# Record path
+
+@dataclass(eq=False)
+class Write:
+    index: int
+    record: object
+    estimate: int           # write cycle with the top always ready
+    queued: int             # cycles lost to the merger and the crossbar on the way
+    maybe_dropped: bool = False
+
+    @property
+    def wire(self):
+        return self.record.wire
+
+    @property
+    def time(self):
+        return self.record.time
+
+    @property
+    def latest(self):
+        return self.record.time + WRITE_BOUND
+
+
+def route_records(records, stall):
+    """Write-cycle estimates through the record FIFOs, mergers and bank arbiters."""
+    if not records:
+        return []
+    by_close = defaultdict(list)
+    for record in records:
+        by_close[record.close].append(record)
+    fifos = [[deque() for _ in range(WIRES)] for _ in range(PARTITIONS)]
+    last_wire = [WIRES - 1] * PARTITIONS
+    buffers = [deque() for _ in range(PARTITIONS)]
+    last_partition = [PARTITIONS - 1] * BANKS
+    granted = {}
+    sent = {}
+    cycle = records[0].close + 1
+    remaining = len(records)
+    while remaining:
+        for record in by_close.get(cycle - 1, []):
+            fifos[record.wire // WIRES][record.wire % WIRES].append(record)
+
+        # Bank arbiters
+        requests = defaultdict(list)
+        for partition, buffer in enumerate(buffers):
+            if buffer and buffer[0][1] <= cycle:
+                requests[buffer[0][0].wire % BANKS].append(partition)
+        for bank, partitions in requests.items():
+            order = [(last_partition[bank] + 1 + i) % PARTITIONS for i in range(PARTITIONS)]
+            winner = next(p for p in order if p in partitions)
+            record, _ = buffers[winner].popleft()
+            granted[id(record)] = cycle
+            last_partition[bank] = winner
+            remaining -= 1
+
+        # Mergers
+        for partition in range(PARTITIONS):
+            if len(buffers[partition]) >= RECORD_FIFO_DEPTH:
+                continue
+            for step in range(1, WIRES + 1):
+                local = (last_wire[partition] + step) % WIRES
+                if fifos[partition][local]:
+                    record = fifos[partition][local].popleft()
+                    buffers[partition].append((record, cycle + 1))
+                    sent[id(record)] = cycle
+                    last_wire[partition] = local
+                    break
+        cycle += 1
+
+    writes = []
+    waits = defaultdict(int)
+    for record in records:
+        waits[record.wire] = max(waits[record.wire], sent[id(record)] - record.close)
+    for index, record in enumerate(records):
+        estimate = granted[id(record)]
+        write = Write(index, record, estimate, estimate - (record.close + 2))
+        # Four entries per wire: a record is safe when fewer than four older ones of its wire
+        # can still be waiting.
+        horizon = waits[record.wire] + stall + 8
+        recent = [r for r in records
+                  if r.wire == record.wire and record.close - horizon <= r.close <= record.close]
+        write.maybe_dropped = len(recent) > RECORD_FIFO_DEPTH
+        writes.append(write)
+    return writes
+
+
+# Segment builder
+
+class EpochState:
+    """Rings, lookups and events of one reset epoch."""
+
+    def __init__(self, epoch, commands, registers, writes, options):
+        self.epoch = epoch
+        self.commands = commands
+        self.registers = registers
+        self.writes = writes
+        self.options = options
+        self.by_wire = defaultdict(list)
+        for write in writes:
+            self.by_wire[write.wire].append(write)
+        self.bcrs = sorted(commands.bcrs)
+
+    def margin(self, first, second):
+        return self.options.slack + self.options.stall + first.queued + second.queued
+
+    def relation(self, write, other):
+        """-1 if other is written before write, 1 if after, 0 if the order is open."""
+        margin = self.margin(write, other)
+        if other.estimate < write.estimate - margin:
+            return -1
+        if other.estimate > write.estimate + margin:
+            return 1
+        return 0
+
+    def mark_for_time(self, time, produced_by):
+        marks = [b for b in self.bcrs if b <= time]
+        later = [b for b in self.bcrs if time < b <= produced_by]
+        if len(later) > 1:
+            raise ModelError(f"two bunch-counter resets between time {time} and its output")
+        return marks[-1] if marks else 0
+
+    def sweep_time(self, write):
+        return ((write.time >> SWEEP_BLOCK_SHIFT) + SWEEP_AGE_BLOCKS) << SWEEP_BLOCK_SHIFT
+
+    def newest_options(self, ring, seen_index, first, last):
+        """Possible newest entries of a ring whose writes up to seen_index (exclusive) are
+        written, looked up between cycles first and last: a set of Write or None."""
+        options = set()
+        index = seen_index - 1
+        while index >= 0:
+            candidate = ring[index]
+            sweep = self.sweep_time(candidate)
+            if last < sweep:
+                options.add(candidate)
+            elif first > sweep + SWEEP_PERIOD:
+                options.add(None)
+            else:
+                options.update((candidate, None))
+            if not candidate.maybe_dropped:
+                return options
+            index -= 1
+        options.add(None)
+        return options
+
+    def lookup_range(self, write):
+        return write.estimate, write.latest + LOOKUP_BOUND
+
+    def segment_word(self, write, left, right, window):
+        matches = []
+        for neighbor in (left, right):
+            if neighbor is None:
+                matches.append((0, 0))
+                continue
+            dt = signed18(write.time - neighbor.time)
+            matches.append((1, dt) if abs(dt) <= window else (0, 0))
+        if not (matches[0][0] or matches[1][0]):
+            return None
+        mark = self.mark_for_time(write.time, write.latest + SEGMENT_BOUND)
+        time = (write.time - mark) & 0xFFF
+        return ((write.wire << 26) | (time << 14) | (matches[0][0] << 13) | (matches[1][0] << 12)
+                | ((matches[0][1] & 0x3F) << 6) | (matches[1][1] & 0x3F))
+
+    def segment_options(self, write, before):
+        """Possible segment words of a write for a given set of writes ordered before it.
+        Returns (words, loose): loose when anything but the given order widens the set."""
+        first, last = self.lookup_range(write)
+        windows = self.registers.values_between("window", first, last)
+        sides = []
+        for neighbor_wire in (write.wire - 1, write.wire + 1):
+            if not 0 <= neighbor_wire < WIRE_COUNT:
+                sides.append({None})
+                continue
+            ring = self.by_wire[neighbor_wire]
+            seen = [i for i, other in enumerate(ring) if other.index in before]
+            seen_index = seen[-1] + 1 if seen else 0
+            sides.append(self.newest_options(ring, seen_index, first, last))
+        words = set()
+        for left, right, window in itertools.product(sides[0], sides[1], windows):
+            words.add(self.segment_word(write, left, right, window))
+        loose = len(sides[0]) > 1 or len(sides[1]) > 1 or len(windows) > 1 or write.maybe_dropped
+        return words, loose
+
+    def segments(self, reset_at):
+        """Segment expectations: (required words, optional words, groups) and drop times."""
+        edges = {}
+        certain = {}
+        for write in self.writes:
+            before = set()
+            for neighbor_wire in (write.wire - 1, write.wire + 1):
+                for other in self.by_wire.get(neighbor_wire, []):
+                    relation = self.relation(write, other)
+                    if relation < 0:
+                        before.add(other.index)
+                    elif relation == 0:
+                        key = (min(write.index, other.index), max(write.index, other.index))
+                        edges[key] = True
+            certain[write.index] = before
+
+        # Connected groups of writes with open order
+        parent = {write.index: write.index for write in self.writes}
+
+        def root(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second in edges:
+            parent[root(first)] = root(second)
+        clusters = defaultdict(list)
+        for write in self.writes:
+            clusters[root(write.index)].append(write)
+        cluster_edges = defaultdict(list)
+        for key in edges:
+            cluster_edges[root(key[0])].append(key)
+
+        # Every write's possible words, for the backlog estimate
+        possible = {}
+        loose = set()
+        for write in self.writes:
+            open_edges = [key for key in edges if write.index in key]
+            others = [key[0] if key[1] == write.index else key[1] for key in open_edges]
+            if len(others) > 10:
+                raise ModelError(f"wire {write.wire} time {write.time}: too many open neighbor writes")
+            words = set()
+            for chosen in itertools.product((False, True), repeat=len(others)):
+                before = set(certain[write.index])
+                before.update(other for other, flag in zip(others, chosen) if flag)
+                found, widened = self.segment_options(write, before)
+                words |= found
+                if widened:
+                    loose.add(write.index)
+            possible[write.index] = words - {None}
+
+        # Reset cuts
+        for write in self.writes:
+            if reset_at is None or not possible[write.index]:
+                continue
+            if reset_at <= write.estimate + 2:
+                possible[write.index] = set()
+            elif reset_at <= write.latest + SEGMENT_BOUND:
+                loose.add(write.index)
+
+        # Segment FIFO backlog
+        drop_times = []
+        producers = sorted((w for w in self.writes if possible[w.index]), key=lambda w: w.estimate)
+        backlog = 0
+        previous = None
+        burst = []
+        for write in producers:
+            if previous is not None:
+                backlog = max(0, backlog - (write.estimate - previous))
+                if backlog == 0:
+                    burst = []
+            backlog += 1
+            burst.append(write)
+            previous = write.estimate
+            if backlog > SEGMENT_FIFO_SAFE:
+                for member in burst:
+                    loose.add(member.index)
+                drop_times.append((write.estimate, write.latest + SEGMENT_BOUND))
+
+        required, optional, groups = Counter(), set(), []
+        for cluster_root, members in clusters.items():
+            keys = cluster_edges.get(cluster_root, [])
+            if len(keys) > 12:
+                # Too many open pairs to enumerate: every word of the cluster is optional
+                for write in members:
+                    optional |= possible[write.index]
+                continue
+            scenarios = []
+            for chosen in itertools.product((False, True), repeat=len(keys)):
+                # chosen[i]: the lower-indexed write of the pair is written first
+                words = Counter()
+                for write in members:
+                    if write.index in loose or not possible[write.index]:
+                        continue
+                    before = set(certain[write.index])
+                    for (first, second), flag in zip(keys, chosen):
+                        if second == write.index and flag:
+                            before.add(first)
+                        elif first == write.index and not flag:
+                            before.add(second)
+                    found, _ = self.segment_options(write, before)
+                    (word,) = found
+                    if word is not None:
+                        words[word] += 1
+                scenarios.append(words)
+            for write in members:
+                if write.index in loose:
+                    optional |= possible[write.index]
+            if not scenarios:
+                continue
+            common = scenarios[0].copy()
+            for words in scenarios[1:]:
+                common &= words
+            required.update(common)
+            rest = [words - common for words in scenarios]
+            union = set()
+            for words in rest:
+                union |= set(words)
+            if not union:
+                continue
+            if all(sum(words.values()) == 1 for words in rest):
+                groups.append(sorted(union))
+            else:
+                optional |= union
+        return required, optional, groups, drop_times
+
+    # Readout side
+
+    def marks_at(self, cycle):
+        """(current, previous) marks seen by an accept in this cycle."""
+        before = [b for b in self.bcrs if b < cycle]
+        current = before[-1] if before else 0
+        previous = before[-2] if len(before) > 1 else 0
+        return current, previous
+
+    def convert(self, cycle, stamp):
+        current, previous = self.marks_at(cycle)
+        candidate = cycle - ((cycle - current - stamp) % 4096)
+        if candidate >= current:
+            mark, time = current, candidate
+        else:
+            mark = previous
+            time = (current - 1) - ((current - 1 - previous - stamp) % 4096)
+        # The design decides "before the mark" on 18 bits
+        if (candidate < current) != ((candidate - current) % TIME_MOD >= TIME_HALF):
+            raise ModelError(f"accept in cycle {cycle}: T conversion depends on the 18-bit wrap")
+        return mark, time
+
+    def live_entries(self, present, scan_cycle):
+        """The writes of a ring that the sweep has not emptied away by scan_cycle."""
+        following = [w.estimate for w in present[1:]] + [scan_cycle]
+        live = []
+        for write, after in zip(present, following):
+            live.append(write)
+            sweep = self.sweep_time(write)
+            if after > sweep + SWEEP_PERIOD:
+                live = []
+            elif after >= sweep:
+                raise ModelError(f"ring {write.wire} is swept around cycle {after}")
+        return live
+
+    def ring_content(self, wire, start, width, scan_cycle, slow_end):
+        """Records of ring ``wire`` in window [start, start + width) for a scan that begins
+        in cycle scan_cycle (epoch cycles). Returns (records newest first, reads)."""
+        ring = self.by_wire.get(wire, [])
+        tcount = scan_cycle % TIME_MOD
+        start_age = (tcount - start) % TIME_MOD
+
+        def classify(write):
+            age = (tcount - write.time) % TIME_MOD
+            if (write.time - start) % TIME_MOD < width:
+                return "in"
+            return "older" if age > start_age else "newer"
+
+        surely = [w for w in ring if w.latest < scan_cycle]
+        maybe = [w for w in ring if w.estimate < scan_cycle <= w.latest]
+        results = []
+        for present in (surely, surely + maybe):
+            present = self.live_entries(sorted(present, key=lambda w: w.index), scan_cycle)
+            entries = list(reversed(present[-RING_DEPTH:]))
+            found = []
+            reads = 0
+            last_needed = -1
+            for position, write in enumerate(entries):
+                reads += 1
+                kind = classify(write)
+                if kind == "older":
+                    last_needed = position
+                    break
+                if kind == "in":
+                    if write.maybe_dropped:
+                        raise ModelError(f"a record of wire {wire} in a readout window may be dropped")
+                    found.append(write)
+                    last_needed = position
+            results.append((tuple(found), reads, last_needed, len(entries)))
+        if results[0][0] != results[1][0]:
+            raise ModelError(f"ring {wire} content at the scan in cycle {scan_cycle} depends on write timing")
+        found, reads, last_needed, _ = results[1]
+        later = [w for w in ring if scan_cycle <= w.latest and w.estimate <= slow_end]
+        if last_needed >= 0 and len(later) >= RING_DEPTH - last_needed:
+            raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {scan_cycle}")
+        return found, max(reads, 1)
+
+
+# Readout
+
+@dataclass
+class Event:
+    ident: int
+    epoch: object
+    accept: int             # bench cycle
+    cycle: int              # epoch cycle of the accept
+    number: int
+    stamp: int
+    mark: int
+    time: int               # t_a, epoch cycles
+    start: int
+    width: int
+
+    @property
+    def hold(self):
+        return self.start + self.width + HOLD_CYCLES
+
+
+@dataclass
+class SimResult:
+    taken: list             # (event ident, kind, payload)
+    trailers: dict          # event ident -> (certain flags, possible flags)
+    lost: list              # event idents lost
+    finish: int             # bench cycle of the last readout activity
+
+
+class ReadoutSim:
+    """Readout engine with a bound on its speed: fast (no read cost) or slow (every read
+    costs SLOW_READ cycles), a FIFO depth, and where an event that waits for its hold
+    counts: as being read out (hold_in_queue False) or as waiting in the queue."""
+
+    def __init__(self, timeline, states, events, flag_events, fast, depth, hold_in_queue):
+        self.timeline = timeline
+        self.states = states
+        self.events = events
+        self.flag_events = flag_events
+        self.fast = fast
+        self.depth = depth
+        self.hold_in_queue = hold_in_queue
+
+    def run(self):
+        timeline = self.timeline
+        runs = timeline.ready_runs()
+        run_index = 0
+        arrivals = defaultdict(list)
+        for event in self.events:
+            arrivals[event.accept].append(event)
+        resets = set(timeline.asserts)
+        fifo = deque()
+        queue = deque()
+        current = None
+        taken = []
+        trailers = {}
+        lost = []
+        flags_pending = []
+        flag_queue = sorted(self.flag_events, key=lambda f: f[1])
+        flag_index = 0
+        finish = 0
+        busy_until = 0
+        bench = 0
+        arrival_times = sorted(arrivals)
+        while bench < timeline.total:
+            while run_index + 1 < len(runs) and runs[run_index + 1][0] <= bench:
+                run_index += 1
+            run_start, run_count, ready, rst_n = runs[run_index]
+            run_end = run_start + run_count
+
+            if not rst_n or bench in resets:
+                fifo.clear()
+                queue.clear()
+                current = None
+                flags_pending = []
+                while flag_index < len(flag_queue) and flag_queue[flag_index][1] <= bench:
+                    flag_index += 1
+                bench = run_end if not rst_n else bench + 1
+                continue
+
+            # Flag events become visible to the next trailer
+            while flag_index < len(flag_queue) and flag_queue[flag_index][1] < bench:
+                flags_pending.append(flag_queue[flag_index])
+                flag_index += 1
+
+            # Word taken
+            if ready and fifo:
+                taken.append(fifo.popleft())
+                finish = bench
+
+            # Accepts
+            for event in arrivals.get(bench, []):
+                waiting = len(queue)
+                if current is not None and current["waiting"] and self.hold_in_queue:
+                    waiting += 1
+                if waiting >= ACCEPT_QUEUE:
+                    lost.append(event.ident)
+                    flags_pending.append(("accept", bench, bench, True))
+                else:
+                    queue.append(event)
+
+            # Engine
+            if current is None and queue:
+                event = queue.popleft()
+                current = {"event": event, "waiting": True, "ring": -1, "words": deque(),
+                           "count": 0, "lost": False}
+            if current is not None:
+                current, busy_until = self.advance(current, bench, busy_until, fifo, trailers, flags_pending)
+
+            # Skip quiet stretches
+            bench += 1
+            if not fifo and current is None and not queue:
+                upcoming = [t for t in arrival_times if t >= bench]
+                target = min(upcoming) if upcoming else timeline.total
+                target = min([target] + [a for a in timeline.asserts if a >= bench])
+                bench = max(bench, target)
+            elif current is not None and not ready and len(fifo) >= self.depth:
+                upcoming = [t for t in arrival_times if t >= bench]
+                target = min([run_end] + upcoming[:1])
+                bench = max(bench, target)
+        if fifo or current is not None or queue:
+            raise ModelError(f"the readout does not drain before the end of the stimulus "
+                             f"({len(fifo)} words in the FIFO, {len(queue)} events queued)")
+        return SimResult(taken, trailers, lost, finish)
+
+    def advance(self, current, bench, busy_until, fifo, trailers, flags_pending):
+        event = current["event"]
+        state = self.states[event.epoch.index]
+        cycle = bench - event.epoch.origin
+        if current["waiting"]:
+            if cycle < event.hold:
+                return current, busy_until
+            current["waiting"] = False
+            current["words"].append((event.ident, "header", None))
+            if (cycle - event.start) % TIME_MOD >= DATA_LOST_AGE:
+                current["lost"] = True
+                current["ring"] = WIRE_COUNT
+            busy_until = bench
+
+        # One word per cycle into the FIFO
+        if current["words"] and len(fifo) < self.depth:
+            fifo.append(current["words"].popleft())
+        if current["words"] or bench < busy_until:
+            return current, busy_until
+
+        if current["ring"] + 1 < WIRE_COUNT:
+            current["ring"] += 1
+            ring = current["ring"]
+            if (cycle - event.start) % TIME_MOD >= DATA_LOST_AGE:
+                current["lost"] = True
+                current["ring"] = WIRE_COUNT
+                return current, busy_until
+            slow_end = cycle + RING_DEPTH * SLOW_READ
+            found, reads = state.ring_content(ring, event.start % TIME_MOD, event.width, cycle,
+                                              slow_end)
+            for write in found:
+                current["words"].append((event.ident, "record", write))
+            current["count"] += len(found)
+            busy_until = bench + (0 if self.fast else reads * SLOW_READ)
+            return current, busy_until
+
+        if current["ring"] + 1 >= WIRE_COUNT and "trailer" not in current:
+            current["trailer"] = True
+            certain = {kind for kind, _, _, sure in flags_pending if sure}
+            possible = {kind for kind, _, _, sure in flags_pending}
+            trailers[event.ident] = (certain, possible, current["count"], current["lost"])
+            flags_pending.clear()
+            current["words"].append((event.ident, "trailer", None))
+            return current, busy_until
+        return None, busy_until
+
+
+def build_events(timeline, states):
+    events = []
+    ident = 0
+    for epoch in timeline.epochs:
+        state = states[epoch.index]
+        counter = 0
+        ecrs = set(state.commands.ecrs)
+        accepts = sorted(epoch.accepts)
+        points = sorted(set(ecrs) | {cycle for cycle, _ in accepts})
+        by_cycle = defaultdict(list)
+        for cycle, stamp in accepts:
+            by_cycle[cycle].append(stamp)
+        for cycle in points:
+            if cycle in ecrs:
+                counter = 0
+            for stamp in by_cycle.get(cycle, []):
+                mark, time = state.convert(cycle, stamp)
+                offset = state.registers.value("offset", cycle)
+                width = state.registers.value("width", cycle)
+                events.append(Event(ident, epoch, epoch.origin + cycle, cycle, counter, stamp,
+                                    mark, time, time - offset, width))
+                ident += 1
+                counter = (counter + 1) & EVENT_MASK
+    return events
+
+
+def record_word(write, mark):
+    record = write.record
+    return ((int(record.pile) << 31) | (record.wire << 25) | (((record.time - mark) & 0xFFF) << 13)
+            | record.charge)
+
+
+@dataclass
+class Prediction:
+    readout: list           # (mask, word)
+    segments: list          # (tag, word)
+    finish: int             # bench cycle after which nothing more is expected
+
+
+def simulate(steps, options=None):
+    options = options or Options()
+    timeline = Timeline(steps)
+
+    decoded = {}
+    registers = {}
+    for epoch in timeline.epochs:
+        decoded[epoch.index] = decode_commands(epoch.commands)
+        registers[epoch.index] = Registers(decoded[epoch.index].writes, options.config_delay)
+
+    records = find_hits(timeline, registers, options.arm_rule)
+
+    states = {}
+    segment_lines = []
+    flag_events = []
+    finish = 0
+    group_count = 0
+    for epoch in timeline.epochs:
+        writes = route_records(records.get(epoch.index, []), options.stall)
+        state = EpochState(epoch, decoded[epoch.index], registers[epoch.index], writes, options)
+        states[epoch.index] = state
+        reset_at = epoch.last_cycle if epoch.end < timeline.total else None
+        required, optional, groups, drops = state.segments(reset_at)
+        for word in sorted(required):
+            segment_lines.extend([(0, word)] * required[word])
+        for word in sorted(optional):
+            segment_lines.append((1, word))
+        for group in groups:
+            segment_lines.extend((0x100 + group_count, word) for word in group)
+            group_count += 1
+
+        for write in writes:
+            if reset_at is None and write.latest + SEGMENT_BOUND + epoch.origin > timeline.total:
+                raise ModelError("a segment may come after the end of the stimulus")
+            if write.maybe_dropped:
+                flag_events.append(("hits", epoch.origin + write.record.close,
+                                    epoch.origin + write.latest, False))
+        for first, last in drops:
+            flag_events.append(("segments", epoch.origin + first, epoch.origin + last, False))
+        for cycle in decoded[epoch.index].discards:
+            flag_events.append(("packet", epoch.origin + cycle, epoch.origin + cycle + 2, True))
+        if writes:
+            finish = max(finish, epoch.origin + max(w.latest for w in writes) + SEGMENT_BOUND)
+
+    events = build_events(timeline, states)
+    results = []
+    for fast, depth, hold_in_queue in ((True, 17, False), (True, 17, True),
+                                       (False, 16, False), (False, 16, True)):
+        sims = []
+        # A flag event with an open time is tried at both ends
+        for edge in (1, 2):
+            flags = [(kind, first if edge == 1 else last, last, sure)
+                     for kind, first, last, sure in flag_events]
+            sims.append(ReadoutSim(timeline, states, events, flags, fast, depth, hold_in_queue).run())
+        results.extend(sims)
+
+    def outline(result):
+        return [(ident, kind, payload.index if payload is not None else None)
+                for ident, kind, payload in result.taken]
+
+    reference = results[0]
+    for other in results[1:]:
+        first, second = outline(reference), outline(other)
+        if first != second:
+            where = next((i for i, pair in enumerate(zip(first, second)) if pair[0] != pair[1]),
+                         min(len(first), len(second)))
+            raise ModelError(f"the readout words depend on the readout timing: word {where} is "
+                             f"{first[where:where + 1]} or {second[where:where + 1]}")
+        if other.lost != reference.lost:
+            raise ModelError("lost accepts depend on the readout timing")
+        for ident, (_, _, count, lost) in other.trailers.items():
+            ref = reference.trailers.get(ident)
+            if ref is not None and (ref[2], ref[3]) != (count, lost):
+                raise ModelError("an event's records depend on the readout timing")
+
+    by_ident = {event.ident: event for event in events}
+    readout = []
+    for ident, kind, payload in reference.taken:
+        event = by_ident[ident]
+        if kind == "header":
+            readout.append((0xFFFFFFFF, (FRAME_WIRE << 25) | (event.stamp << 13) | event.number))
+        elif kind == "record":
+            readout.append((0xFFFFFFFF, record_word(payload, event.mark)))
+        else:
+            _, _, count, lost = reference.trailers[ident]
+            word = (1 << 31) | (FRAME_WIRE << 25) | ((count & 0xFFF) << 13) | (event.number & 0x7F)
+            if lost:
+                word |= 1 << FLAG_BITS["lost"]
+            mask = 0xFFFFFFFF
+            for kind_name in ("hits", "segments", "accept", "packet"):
+                bit = 1 << FLAG_BITS[kind_name]
+                certain = all(kind_name in result.trailers[ident][0] for result in results)
+                possible = any(kind_name in result.trailers[ident][1] for result in results)
+                if certain:
+                    word |= bit
+                elif possible:
+                    mask &= ~bit
+            readout.append((mask, word))
+    finish = max([finish] + [result.finish for result in results])
+    return Prediction(readout, segment_lines, finish)
