@@ -2,10 +2,10 @@
 
 import unittest
 
-from hitfinder import Channel, WireSettings
+from hitfinder import Channel, Record, WireSettings
 from stimulus import Step, compress, pack, unpack
 from whf_model import (EpochState, ModelError, Options, Registers, Timeline, decode_commands,
-                       simulate)
+                       route_records, simulate)
 
 RESET = 16
 ORIGIN = RESET + 2
@@ -240,6 +240,44 @@ class OrderTest(unittest.TestCase):
         steps += stimulus(400)
         with self.assertRaises(ModelError):
             simulate(steps)
+
+
+class RecordPathTest(unittest.TestCase):
+    @staticmethod
+    def records(wires, closes):
+        return sorted((Record(wire, close, 100, False, close) for wire in wires for close in closes),
+                      key=lambda record: (record.close, record.wire))
+
+    def test_lone_wire_never_drops(self):
+        # The merger takes one record per cycle, as fast as one wire can close them
+        writes, dropped = route_records(self.records([0], range(12)), 0)
+        self.assertEqual(len(writes), 12)
+        self.assertEqual(dropped, [])
+
+    def test_full_fifo_drops(self):
+        # Wires 0 and 1 close a record in every cycle and the merger serves them in turn, so
+        # each FIFO grows by one every two cycles. Wire 1, served second, holds four records
+        # at the start of cycle 6 and drops the record that closes then.
+        writes, dropped = route_records(self.records([0, 1], range(7)), 0)
+        self.assertEqual([(record.wire, record.close) for record in dropped], [(1, 6)])
+        self.assertEqual(len(writes), 13)
+        self.assertFalse(any(write.maybe_dropped or write.pressed for write in writes))
+
+    def test_drop_is_flagged(self):
+        # Eight pile-up records 3 cycles apart on every wire of partition 0, more than the
+        # merger takes: the next trailer surely carries the hits-dropped flag
+        train = (300, 200, 150) * 8 + (60, 20)
+        steps = stimulus(1200, pulses=[(wire, 100 + wire % 2, train) for wire in range(8)],
+                         accepts=[(400, 200)])
+        words = [word for _, word in simulate(steps).readout]
+        self.assertTrue(words[-1] & (1 << 12))
+
+    def test_one_partition_keeps_its_merger_order(self):
+        # Wires 1 and 2 fire in the same cycle in one partition: the merger sends wire 1 first,
+        # so wire 2 surely sees it and the pair is no alternative group
+        steps = stimulus(1500, pulses=[(1, 200, CLEAN), (2, 200, CLEAN)])
+        segments = simulate(steps).segments
+        self.assertEqual(segments, [(0, (2 << 26) | (200 << 14) | (1 << 13))])
 
 
 class SweepTest(unittest.TestCase):

@@ -28,8 +28,11 @@ WRITE_BOUND = 128           # pins to ring
 LOOKUP_BOUND = 24           # write to lookup data
 SEGMENT_BOUND = 48          # write to seg_valid
 SWEEP_PERIOD = 40           # one visit per ring every 32 cycles, plus pipeline
-SLOW_READ = 8               # one readout read: the wait for a port and the bank latency
-SEGMENT_FIFO_SAFE = 8       # predicted segment backlog above which a drop is possible
+SLOW_READ = 8               # one readout read at most: the wait for a port and the bank latency
+LOOKUP_HOLD = 3             # cycles for which one lookup can keep a readout read off its bank
+RING_OVERHEAD = 10          # a ring's start and the return of the read that ends it
+SEGMENT_FIFO_DEPTH = 16
+LOOKUP_SPREAD = 4           # extra cycles by which the lookups of two writes can move together
 
 DEFAULTS = {"window": 4, "offset": 64, "width": 32, "rise_min": 8, "k": 4,
             "enable": True, "threshold": 40}
@@ -51,7 +54,8 @@ class Options:
     config_delay: int = 0       # cycles after the data word at which a write acts (-4 to 8)
     arm_rule: str = "state"     # see hitfinder.Channel
     slack: int = 2              # write-order margin between neighbor writes, in cycles
-    stall: int = 0              # cycles for which the top may hold off records under load
+    stall: int = 0              # cycles for which the top may hold off records under load, added
+                                # to the margins of writes close to backpressure
 
 
 def signed18(value):
@@ -293,6 +297,8 @@ class Write:
     estimate: int           # write cycle with the top always ready
     queued: int             # cycles lost to the merger and the crossbar on the way
     maybe_dropped: bool = False
+    pressed: bool = False   # the top may have held back records of its partition near it
+    sent: int = 0           # merger cycle, which orders the writes of one partition
 
     @property
     def wire(self):
@@ -307,24 +313,49 @@ class Write:
         return self.record.time + WRITE_BOUND
 
 
+PRESSURE_BEFORE = 40        # backpressure this long before a record closes can fill its FIFO
+PRESSURE_AFTER = 4
+
+
 def route_records(records, stall):
-    """Write-cycle estimates through the record FIFOs, mergers and bank arbiters."""
+    """Write-cycle estimates through the record FIFOs, mergers and bank arbiters, and the
+    records dropped at full record FIFOs.
+
+    With the top always ready, the FIFOs and the merger are exact: the merger can take a
+    record from the cycle after it closes, and a record is dropped when its FIFO holds four
+    records at the start of the cycle in which it closes. The top is always ready while no
+    input buffer holds more than one record. Where the estimate shows more, the top may hold
+    records back, and a record of that partition close to it is maybe_dropped when its wire
+    sent more than four records within its possible wait.
+    Returns (writes, dropped): the writes of the records that may reach the rings, and the
+    records that are surely dropped."""
     if not records:
-        return []
+        return [], []
     by_close = defaultdict(list)
     for record in records:
         by_close[record.close].append(record)
     fifos = [[deque() for _ in range(WIRES)] for _ in range(PARTITIONS)]
+    held = [[0] * WIRES for _ in range(PARTITIONS)]
     last_wire = [WIRES - 1] * PARTITIONS
     buffers = [deque() for _ in range(PARTITIONS)]
     last_partition = [PARTITIONS - 1] * BANKS
     granted = {}
     sent = {}
+    full = set()
+    pressure = [[] for _ in range(PARTITIONS)]
     cycle = records[0].close + 1
     remaining = len(records)
     while remaining:
         for record in by_close.get(cycle - 1, []):
-            fifos[record.wire // WIRES][record.wire % WIRES].append(record)
+            partition, local = divmod(record.wire, WIRES)
+            if held[partition][local] >= RECORD_FIFO_DEPTH:
+                full.add(id(record))
+                remaining -= 1
+            else:
+                fifos[partition][local].append(record)
+        for partition in range(PARTITIONS):
+            for local in range(WIRES):
+                held[partition][local] = len(fifos[partition][local])
 
         # Bank arbiters
         requests = defaultdict(list)
@@ -351,23 +382,39 @@ def route_records(records, stall):
                     sent[id(record)] = cycle
                     last_wire[partition] = local
                     break
+            if len(buffers[partition]) > 1:
+                pressure[partition].append(cycle)
         cycle += 1
 
     writes = []
+    dropped = []
     waits = defaultdict(int)
     for record in records:
-        waits[record.wire] = max(waits[record.wire], sent[id(record)] - record.close)
+        if id(record) in sent:
+            waits[record.wire] = max(waits[record.wire], sent[id(record)] - record.close)
     for index, record in enumerate(records):
-        estimate = granted[id(record)]
-        write = Write(index, record, estimate, estimate - (record.close + 2))
-        # Four entries per wire: a record is safe when fewer than four older ones of its wire
-        # can still be waiting.
+        times = pressure[record.wire // WIRES]
+        first = bisect.bisect_left(times, record.close - PRESSURE_BEFORE)
+        pressed = first < len(times) and times[first] <= record.close + PRESSURE_AFTER
+        # Four entries per wire: under backpressure a record is safe when fewer than four older
+        # ones of its wire can still be waiting.
         horizon = waits[record.wire] + stall + 8
         recent = [r for r in records
                   if r.wire == record.wire and record.close - horizon <= r.close <= record.close]
-        write.maybe_dropped = len(recent) > RECORD_FIFO_DEPTH
+        maybe = pressed and len(recent) > RECORD_FIFO_DEPTH
+        if id(record) in full:
+            if not pressed:
+                dropped.append(record)
+                continue
+            estimate = record.close + 2
+        else:
+            estimate = granted[id(record)]
+        write = Write(index, record, estimate, estimate - (record.close + 2))
+        write.maybe_dropped = maybe or id(record) in full
+        write.pressed = pressed
+        write.sent = sent.get(id(record), estimate)
         writes.append(write)
-    return writes
+    return writes, dropped
 
 
 # Segment builder
@@ -385,12 +432,38 @@ class EpochState:
         for write in writes:
             self.by_wire[write.wire].append(write)
         self.bcrs = sorted(commands.bcrs)
+        # A readout read waits only while both ports of its bank are taken: by a left and a
+        # right lookup of one row, or by a lookup and a write. Only lookups with such a
+        # partner near them count.
+        sides = (defaultdict(list), defaultdict(list))
+        bank_writes = defaultdict(list)
+        for write in writes:
+            bank_writes[write.wire % BANKS].append(write.estimate)
+            for side, neighbor in enumerate((write.wire - 1, write.wire + 1)):
+                if 0 <= neighbor < WIRE_COUNT:
+                    sides[side][neighbor % BANKS].append(write.estimate)
+        near = 4 + options.stall
+        self.lookups = defaultdict(list)
+        for side in (0, 1):
+            for bank, times in sides[side].items():
+                partners = sorted(sides[1 - side][bank] + bank_writes[bank])
+                for time in times:
+                    if (bisect.bisect_right(partners, time + near)
+                            > bisect.bisect_left(partners, time - near)):
+                        self.lookups[bank].append(time)
+        for times in self.lookups.values():
+            times.sort()
 
     def margin(self, first, second):
-        return self.options.slack + self.options.stall + first.queued + second.queued
+        stall = self.options.stall if first.pressed or second.pressed else 0
+        return self.options.slack + stall + first.queued + second.queued
 
     def relation(self, write, other):
         """-1 if other is written before write, 1 if after, 0 if the order is open."""
+        if (write.wire // WIRES == other.wire // WIRES and not write.pressed and not other.pressed
+                and write.sent != other.sent):
+            # One partition's records reach the rings in the order its merger sent them
+            return -1 if other.sent < write.sent else 1
         margin = self.margin(write, other)
         if other.estimate < write.estimate - margin:
             return -1
@@ -527,24 +600,32 @@ class EpochState:
             elif reset_at <= write.latest + SEGMENT_BOUND:
                 loose.add(write.index)
 
-        # Segment FIFO backlog
+        # Segment FIFO: 16 entries, one word out per cycle. A burst of producers can overflow it
+        # only if more of them than 16 plus the words sent meanwhile can arrive together, with
+        # the arrival times shifted by the margins of the writes that make them.
         drop_times = []
         producers = sorted((w for w in self.writes if possible[w.index]), key=lambda w: w.estimate)
-        backlog = 0
-        previous = None
-        burst = []
-        for write in producers:
-            if previous is not None:
-                backlog = max(0, backlog - (write.estimate - previous))
-                if backlog == 0:
-                    burst = []
-            backlog += 1
-            burst.append(write)
-            previous = write.estimate
-            if backlog > SEGMENT_FIFO_SAFE:
-                for member in burst:
-                    loose.add(member.index)
-                drop_times.append((write.estimate, write.latest + SEGMENT_BOUND))
+        sure = [w.index not in loose and None not in self.segment_options(w, certain[w.index])[0]
+                for w in producers]
+        for first in range(len(producers)):
+            count = 0
+            sure_count = 0
+            reach = None
+            for last in range(first, len(producers)):
+                count += 1
+                sure_count += sure[last]
+                span = producers[last].estimate - producers[first].estimate
+                margin = self.margin(producers[first], producers[last]) + LOOKUP_SPREAD
+                if span - margin > len(producers) - first:
+                    break
+                if count > SEGMENT_FIFO_DEPTH + max(0, span - margin):
+                    for member in producers[first:last + 1]:
+                        loose.add(member.index)
+                    reach = (last, sure_count > SEGMENT_FIFO_DEPTH + span + margin + 1)
+            if reach is not None:
+                last, certain_drop = reach
+                drop_times.append((producers[first].estimate, producers[last].latest + SEGMENT_BOUND,
+                                   certain_drop))
 
         required, optional, groups = Counter(), set(), []
         for cluster_root, members in clusters.items():
@@ -628,6 +709,24 @@ class EpochState:
                 raise ModelError(f"ring {write.wire} is swept around cycle {after}")
         return live
 
+    def read_cost(self, wire, first, reads):
+        """Upper bound on the cycles that ``reads`` readout reads of one ring take from cycle
+        first: one cycle per read and the ring's overhead, plus the cycles that the lookups of
+        the ring's bank can hold the reads off their port, at most SLOW_READ per read. An
+        empty ring takes one cycle."""
+        if reads == 0:
+            return 1
+        times = self.lookups.get(wire % BANKS, [])
+        low = bisect.bisect_left(times, first - LOOKUP_BOUND - self.options.stall - 8)
+        cost = reads + RING_OVERHEAD
+        for _ in range(8):
+            near = bisect.bisect_right(times, first + cost) - low
+            longer = reads + RING_OVERHEAD + min(reads * (SLOW_READ - 1), LOOKUP_HOLD * near)
+            if longer == cost:
+                break
+            cost = longer
+        return cost
+
     def ring_content(self, wire, start, width, scan_cycle, slow_end):
         """Records of ring ``wire`` in window [start, start + width) for a scan that begins
         in cycle scan_cycle (epoch cycles). Returns (records newest first, reads)."""
@@ -665,10 +764,15 @@ class EpochState:
         if results[0][0] != results[1][0]:
             raise ModelError(f"ring {wire} content at the scan in cycle {scan_cycle} depends on write timing")
         found, reads, last_needed, _ = results[1]
-        later = [w for w in ring if scan_cycle <= w.latest and w.estimate <= slow_end]
-        if last_needed >= 0 and len(later) >= RING_DEPTH - last_needed:
-            raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {scan_cycle}")
-        return found, max(reads, 1)
+        # The entry at position p is read within read_cost(p + 1) cycles of the scan start,
+        # so only writes up to then can reach it. Every entry read counts, also a newer one
+        # that is skipped, because an overwrite of any of them ends the ring with its flag.
+        for position in range(reads):
+            reached = scan_cycle + self.read_cost(wire, scan_cycle, position + 1)
+            later = [w for w in ring if scan_cycle <= w.latest and w.estimate <= min(reached, slow_end)]
+            if len(later) >= RING_DEPTH - position:
+                raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {scan_cycle}")
+        return found, reads
 
 
 # Readout
@@ -700,8 +804,8 @@ class SimResult:
 
 
 class ReadoutSim:
-    """Readout engine with a bound on its speed: fast (no read cost) or slow (every read
-    costs SLOW_READ cycles), a FIFO depth, and where an event that waits for its hold
+    """Readout engine with a bound on its speed: fast (no read cost) or slow (the read_cost
+    bound of every ring), a FIFO depth, and where an event that waits for its hold
     counts: as being read out (hold_in_queue False) or as waiting in the queue."""
 
     def __init__(self, timeline, states, events, flag_events, fast, depth, hold_in_queue):
@@ -828,14 +932,14 @@ class ReadoutSim:
             for write in found:
                 current["words"].append((event.ident, "record", write))
             current["count"] += len(found)
-            busy_until = bench + (0 if self.fast else reads * SLOW_READ)
+            busy_until = bench + (0 if self.fast else state.read_cost(ring, cycle, reads))
             return current, busy_until
 
         if current["ring"] + 1 >= WIRE_COUNT and "trailer" not in current:
             current["trailer"] = True
             certain = {kind for kind, _, _, sure in flags_pending if sure}
             possible = {kind for kind, _, _, sure in flags_pending}
-            trailers[event.ident] = (certain, possible, current["count"], current["lost"])
+            trailers[event.ident] = (certain, possible, current["count"], current["lost"], bench)
             flags_pending.clear()
             current["words"].append((event.ident, "trailer", None))
             return current, busy_until
@@ -898,8 +1002,16 @@ def simulate(steps, options=None):
     flag_events = []
     finish = 0
     group_count = 0
+    def flag(kind, first, last, sure, epoch):
+        # A reset clears the sticky flags, so nothing of an epoch flags a later one
+        last = min(last, epoch.end - 1)
+        if first <= last:
+            flag_events.append((kind, first, last, sure))
+
     for epoch in timeline.epochs:
-        writes = route_records(records.get(epoch.index, []), options.stall)
+        writes, dropped = route_records(records.get(epoch.index, []), options.stall)
+        for record in dropped:
+            flag("hits", epoch.origin + record.close, epoch.origin + record.close + 4, True, epoch)
         state = EpochState(epoch, decoded[epoch.index], registers[epoch.index], writes, options)
         states[epoch.index] = state
         reset_at = epoch.last_cycle if epoch.end < timeline.total else None
@@ -916,12 +1028,12 @@ def simulate(steps, options=None):
             if reset_at is None and write.latest + SEGMENT_BOUND + epoch.origin > timeline.total:
                 raise ModelError("a segment may come after the end of the stimulus")
             if write.maybe_dropped:
-                flag_events.append(("hits", epoch.origin + write.record.close,
-                                    epoch.origin + write.latest, False))
-        for first, last in drops:
-            flag_events.append(("segments", epoch.origin + first, epoch.origin + last, False))
+                flag("hits", epoch.origin + write.record.close, epoch.origin + write.latest, False,
+                     epoch)
+        for first, last, sure in drops:
+            flag("segments", epoch.origin + first, epoch.origin + last, sure, epoch)
         for cycle in decoded[epoch.index].discards:
-            flag_events.append(("packet", epoch.origin + cycle, epoch.origin + cycle + 2, True))
+            flag("packet", epoch.origin + cycle, epoch.origin + cycle + 2, True, epoch)
         if writes:
             finish = max(finish, epoch.origin + max(w.latest for w in writes) + SEGMENT_BOUND)
 
@@ -951,10 +1063,33 @@ def simulate(steps, options=None):
                              f"{first[where:where + 1]} or {second[where:where + 1]}")
         if other.lost != reference.lost:
             raise ModelError("lost accepts depend on the readout timing")
-        for ident, (_, _, count, lost) in other.trailers.items():
+        for ident, (_, _, count, lost, _) in other.trailers.items():
             ref = reference.trailers.get(ident)
             if ref is not None and (ref[2], ref[3]) != (count, lost):
                 raise ModelError("an event's records depend on the readout timing")
+
+    # A trailer is sent somewhere between its times in the fastest and the slowest run, and a
+    # flag cause spread over a stretch of cycles (a burst of drops) can reach any trailer sent
+    # after the stretch began whose predecessor may have been sent before it ended.
+    sent_range = {}
+    for result in results:
+        for ident, trailer in result.trailers.items():
+            low, high = sent_range.get(ident, (trailer[4], trailer[4]))
+            sent_range[ident] = (min(low, trailer[4]), max(high, trailer[4]))
+    spread = defaultdict(set)
+    previous_low = None
+    previous_epoch = None
+    for ident in sorted(sent_range, key=lambda ident: sent_range[ident][0]):
+        low, high = sent_range[ident]
+        epoch = timeline.epoch_at(low)
+        if epoch is not previous_epoch:
+            previous_low = None
+        for kind, first, last, _ in flag_events:
+            if (high > first and (epoch is None or last >= epoch.origin)
+                    and (previous_low is None or previous_low <= last)):
+                spread[ident].add(kind)
+        previous_low = low
+        previous_epoch = epoch
 
     by_ident = {event.ident: event for event in events}
     readout = []
@@ -965,7 +1100,7 @@ def simulate(steps, options=None):
         elif kind == "record":
             readout.append((0xFFFFFFFF, record_word(payload, event.mark)))
         else:
-            _, _, count, lost = reference.trailers[ident]
+            _, _, count, lost, _ = reference.trailers[ident]
             word = (1 << 31) | (FRAME_WIRE << 25) | ((count & 0xFFF) << 13) | (event.number & 0x7F)
             if lost:
                 word |= 1 << FLAG_BITS["lost"]
@@ -973,7 +1108,8 @@ def simulate(steps, options=None):
             for kind_name in ("hits", "segments", "accept", "packet"):
                 bit = 1 << FLAG_BITS[kind_name]
                 certain = all(kind_name in result.trailers[ident][0] for result in results)
-                possible = any(kind_name in result.trailers[ident][1] for result in results)
+                possible = (any(kind_name in result.trailers[ident][1] for result in results)
+                            or kind_name in spread[ident])
                 if certain:
                     word |= bit
                 elif possible:

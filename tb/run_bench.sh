@@ -5,7 +5,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/bench
+# BENCH_OUT moves the build and the logs elsewhere under build/
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 # Design sources

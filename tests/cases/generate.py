@@ -12,6 +12,7 @@ from stimulus import Step, compress, pack, unpack          # noqa: E402
 from whf_model import ModelError, Options, simulate        # noqa: E402
 
 WIRE_COUNT = 32
+WIRES = 8
 RESET_CYCLES = 16
 TAIL_CYCLES = 40
 
@@ -221,9 +222,87 @@ EARLY_BELOW = (100, 200, 150, 110, 90, 97, 80, 60, 40, 20, 10)
 EARLY_AT = (100, 200, 150, 110, 90, 98, 80, 60, 40, 20, 10)
 RISE_20 = (100, 200, 150, 110, 90, 88, 86, 84, 82, 102, 80, 70, 55, 40, 25, 10)
 STEP_PULSE = (60, 200, 300, 250, 180, 120, 70, 40, 20, 10)
+UNDERSHOOT = (-20, -40, -30, -15, -8, -3)
+TRAIN_4 = (300, 200, 150, 300, 200, 150, 300, 200, 150, 300, 200, 150, 60, 20)
+TRAIN_10 = (300, 200, 150) * 10 + (60, 20)
+RAMP = tuple(15 * step for step in range(1, 35)) + (510, 505, 535, 300, 100, 20)
+
+RISE_1015 = (500, 1000, 700, 1, 1, 1016)
+RISE_1014 = (500, 1000, 700, 1, 1, 1015)
+
+
+def parabola(curve, rise=40):
+    """A pulse whose second difference is -curve throughout, then a rise."""
+    shape = [100]
+    slope = 6 * curve
+    for _ in range(12):
+        shape.append(shape[-1] + slope)
+        slope -= curve
+    shape.append(shape[-1] + rise)
+    return tuple(shape) + (shape[-1] // 2, 10)
+
+
+# Shapes for the hit finder on a baseline of 100 with threshold 40 and rise minimum 8. The
+# irregular and curved ones put the compares of the finder (rise, peak, threshold) next to
+# values that differ in a single bit.
+FINDER_SHAPES = (
+    CLEAN,
+    add(LONG, CLEAN, offsets=(0, 10)),
+    add(LONG, CLEAN, offsets=(0, 8)),
+    add(LONG, CLEAN, offsets=(0, 12)),
+    add(LONG, CLEAN, offsets=(0, 5)),
+    RISE_BELOW,
+    RISE_AT,
+    EARLY_BELOW,
+    EARLY_AT,
+    (301, 286, 340, 347, 319, 358, 357, 310, 325),
+    (39, 117, 157, 131, 98, 68, 44, 26, 13, 5, 0, 0, 0, 0, 42, 127, 169, 141, 106, 73, 48, 28, 14, 5),
+    (195, 585, 553, 548, 548, 484, 479, 479, 480, 487, 243, 121, 10),
+    (112, 280, 364, 322, 266, 224, 189, 161, 140, 123, 109, 114, 133, 138, 120, 99, 80, 61, 40, 21, 4, 2, 1),
+    (196, 210, 259, 200, 200, 210, 249, 221, 202, 227, 202, 201, 177, 221),
+    (237, 285, 246, 261, 320, 347, 296, 318, 315, 262),
+    (302, 319, 301, 248, 300, 276, 233, 240, 233, 210, 203, 190, 228),
+    (239, 719, 718, 716, 715, 715, 699, 697, 698, 349, 174, 10),
+    (124, 181, 141, 157, 106),
+    (111, 107, 116, 101, 103, 97, 110, 148, 136, 142, 162, 118, 150),
+    (243, 219, 212, 257, 304, 319, 345, 344, 327, 384),
+    (187, 561, 497, 497, 495, 487, 487, 551, 275, 137, 10),
+    (192, 175, 140, 92, 100),
+    (76, 230, 222, 226, 482, 514, 257, 128, 10),
+    # A crossing while the hit is open
+    (150, 260, 20, 150, 100, 50, 10),
+    # The peak comes after the hit closed: armed because a hit opened since the crossing
+    (50, 80, 110, 140, 170, 200, 230, 260, 290, 300, 290, 280, 275, 274, 300, 200, 100, 10),
+    # The same after a crossing into an open hit: never armed
+    (150, 20, 60, 90, 120, 150, 180, 210, 240, 270, 300, 290, 280, 275, 274, 300, 200, 100, 10),
+    (41,),
+    (40,),
+    (100, 300, 250, 300, 150, 50, 10),
+    parabola(5),
+    parabola(3),
+    parabola(7),
+    parabola(9),
+    parabola(6),
+    parabola(10),
+    (200, 328, 392, 392, 328, 201, 251, 120, 10),
+    (300, 556, 684, 684, 556, 301, 351, 150, 10),
+    (900, 600, 100, 160, 30),
+    (800, 800, 400, 460, 200, 10),
+)
 
 EVEN = tuple(range(0, WIRE_COUNT, 2))
 ODD = tuple(range(1, WIRE_COUNT, 2))
+
+
+def read_back(case, first, last, width):
+    """Accepts, after the last window has ended, for windows of the given width (equal to
+    the offset) that tile [first, last)."""
+    starts = range(first, last, width)
+    after = starts[-1] + width + 150
+    if after - first > 4000:
+        raise ValueError(f"{case.name}: a read-back span of {after - first} cycles is too long")
+    for index, start in enumerate(starts):
+        case.accept(after + index, start + width)
 
 
 def nocontention():
@@ -305,72 +384,172 @@ def workload():
 
 
 def pileup():
-    case = Case("pileup", "pile-up separation, the worked example and the rise minimum")
-    case.note("wires 1, 3, 5: a second pulse 10, 8 and 12 samples after the first on its tail, "
-              "two records each, only the second flagged")
-    case.note("wire 7: a second pulse 5 samples after the first, the first hit cut short and both flagged")
-    case.note("wire 9: the worked example of the specification on a baseline of 0 with threshold 20, "
-              "one record with charge 636")
-    case.note("wires 11 and 13: a rise of 7 and of 8 (the rise minimum) after the window, "
-              "one record and two records")
-    case.note("wires 16 and 18: a rise of 7 and of 8 inside the window, one record, and a cut-short "
-              "hit with its successor, both flagged")
-    case.note("only non-neighbor wires fire, so no segment is expected")
-    case.baseline([9], 0)
-    case.write(20, 0x009, 0x800 | 20)
-    case.pulse(1, 200, add(LONG, CLEAN, offsets=(0, 10)))
-    case.pulse(3, 200, add(LONG, CLEAN, offsets=(0, 8)))
-    case.pulse(5, 200, add(LONG, CLEAN, offsets=(0, 12)))
-    case.pulse(7, 200, add(LONG, CLEAN, offsets=(0, 5)))
-    case.pulse(9, 200, SPEC_TAIL)
-    case.pulse(11, 200, RISE_BELOW)
-    case.pulse(13, 200, RISE_AT)
-    case.accept(400, 192 + 64)
-    case.pulse(16, 700, EARLY_BELOW)
-    case.pulse(18, 700, EARLY_AT)
-    case.accept(900, 692 + 64)
+    case = Case("pileup", "the hit finder on every wire: pile-up, rise minimum, threshold, enable and steps")
+    case.note("readout offset and width 1024, and accepts after each part for windows that tile "
+              "it, so every record is read back once")
+    case.note(f"the even wires, then the odd wires, each run the same train of {len(FINDER_SHAPES)} "
+              "shapes on a baseline of 100: clean pulses, tail pile-up 5 to 12 samples apart, "
+              "the rise minimum just below and at, a crossing while a hit is open, a peak after "
+              "the hit closed with and without a hit opened since the crossing, curves with a "
+              "constant second difference, and irregular shapes")
+    case.note("every wire: a step of +200 that stays above threshold past the 32 frozen samples, a "
+              "pulse while the pedestal tracks, a step back and a pulse on the falling pedestal")
+    case.note("every wire on a baseline of 20 with threshold 983: single samples 984 and 983 above "
+              "the pedestal, one hit and none; on 100 with threshold 40: 41 and 40")
+    case.note("wire 9 on a flat baseline of 0 with threshold 20: the worked example of the "
+              "specification, one record with charge 636")
+    case.note("every wire on a baseline of 0 with threshold 0 and rise minimum 1015: a rise of 1015 "
+              "splits the hit and a rise of 1014 does not")
+    case.note("every wire disabled: a pulse opens no hit; a disable written 5 cycles after a "
+              "crossing lets the open hit finish; enabled again, a pulse is found")
+    width = 1024
+    case.write(10, 0x051, width)
+    case.write(12, 0x052, width)
+    gap = 50
+
+    # Shape trains, even wires then odd wires. Each round is read back after it ends, so that
+    # the scans do not compete with its lookups.
+    cycle = 100
+    for wires in (EVEN, ODD):
+        longest = 0
+        for order, wire in enumerate(wires):
+            at = cycle + 3 * order
+            for shape in FINDER_SHAPES:
+                case.pulse(wire, at, shape)
+                at += len(shape) + gap
+            longest = max(longest, at)
+        read_back(case, cycle - 20, longest, width)
+        cycle = longest + 3300
+
+    # Baseline steps
+    trains_end = cycle - 40
+    for wire in range(WIRE_COUNT):
+        at = cycle + 6 * wire
+        case.baseline([wire], 300, cycle=at)
+        case.pulse(wire, at + 90, CLEAN)
+        case.baseline([wire], 100, cycle=at + 300)
+        case.pulse(wire, at + 340, CLEAN)
+    cycle += 6 * WIRE_COUNT + 500
+    read_back(case, trains_end, cycle, width)
+    trains_end = cycle
+
+    # Threshold probes
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, cycle + 6 * wire, (41,))
+        case.pulse(wire, cycle + 6 * wire + 20, (40,))
+    cycle += 6 * WIRE_COUNT + 40
+    case.baseline(range(WIRE_COUNT), 20, cycle=cycle)
+    cycle += 200
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 983)
+    cycle += 2 * WIRE_COUNT + 20
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, cycle + 6 * wire, (984,))
+        case.pulse(wire, cycle + 6 * wire + 20, (983,))
+    cycle += 6 * WIRE_COUNT + 40
+
+    read_back(case, trains_end, cycle, width)
+    trains_end = cycle
+
+    # Flat baseline of 0: the worked example, then the rise minimum
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 1023)
+    cycle += 2 * WIRE_COUNT + 20
+    case.baseline(range(WIRE_COUNT), 0, cycle=cycle)
+    cycle += 200
+    case.write(cycle, 0x009, 0x800 | 20)
+    case.pulse(9, cycle + 20, SPEC_TAIL)
+    cycle += 60
+    case.write(cycle, 0x044, 1015)
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 + 2 * wire, wire, 0x800)
+    cycle += 2 * WIRE_COUNT + 20
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, cycle + 15 * wire, RISE_1015)
+        case.pulse(wire, cycle + 15 * wire + 8 * WIRE_COUNT + 8, RISE_1014)
+    cycle += 23 * WIRE_COUNT + 40
+
+    # Back to a baseline of 100, threshold 40 and rise minimum 8, with the threshold out of
+    # reach while the pedestal settles
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 1023)
+    cycle += 2 * WIRE_COUNT + 20
+    case.baseline(range(WIRE_COUNT), 100, cycle=cycle)
+    case.write(cycle + 10, 0x044, 8)
+    cycle += 200
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 40)
+    cycle += 2 * WIRE_COUNT + 20
+
+    # Enable
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 40)
+    cycle += 2 * WIRE_COUNT + 20
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, cycle + 6 * wire, CLEAN)
+    cycle += 6 * WIRE_COUNT + 40
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 40)
+    cycle += 2 * WIRE_COUNT + 20
+    for wire in range(WIRE_COUNT):
+        at = cycle + 12 * wire
+        case.pulse(wire, at, NARROW)
+        case.write(at + 4, wire, 40)
+    cycle += 12 * WIRE_COUNT + 40
+    for wire in range(WIRE_COUNT):
+        case.write(cycle + 2 * wire, wire, 0x800 | 40)
+    cycle += 2 * WIRE_COUNT + 20
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, cycle + 6 * wire, SMALL)
+    cycle += 6 * WIRE_COUNT + 40
+
+    read_back(case, trains_end, cycle, width)
     return case
 
 
 def pedestal():
-    case = Case("pedestal", "pedestal time constant changes, baseline steps and the clean-pulse charge")
-    case.note("partition 1 (wires 8 to 15) on a baseline of 300: k set to 7, pulses on wires 8, 10 "
-              "and 12, then k set to 2 with the partition quiet, and pulses on every wire of it later")
-    case.note("pulses on wires 2, 4, 17, 19 and 28 of the other partitions around the write of k = 2")
-    case.note("wire 20: a baseline step of +100 (more than the threshold) gives one hit, tracking "
-              "resumes after 32 samples, and a pulse 60 cycles after the step is found")
-    case.note("wire 18: a baseline step of -100 gives no hit and a later pulse is found")
-    case.note("wires 25 (k = 2) and 1 (k = 4): a clean pulse 160, 300, 400 on a flat baseline of 100 "
-              "keeps the full charge of 1220")
-    case.baseline(range(8, 16), 300)
-    case.write(100, 0x041, 7)
-    case.pulse(8, 400)
-    case.pulse(10, 400)
-    case.pulse(12, 400)
-    case.accept(600, 392 + 64)
-    for wire in (2, 4, 17, 19, 28):
-        case.pulse(wire, 1790)
-        case.pulse(wire, 1810, SMALL)
-    case.write(1800, 0x041, 2)
-    case.accept(2000, 1786 + 64)
-    for wire in range(8, 16, 2):
-        case.pulse(wire, 2000)
-    for wire in range(9, 16, 2):
-        case.pulse(wire, 2100)
-    case.accept(2300, 1992 + 64)
-    case.accept(2310, 2092 + 64)
-
-    case.baseline([20], 200, cycle=2500)
-    case.baseline([18], 0, cycle=2500)
-    case.pulse(20, 2560)
-    case.pulse(18, 2560)
-    case.accept(2700, 2492 + 64)
-    case.accept(2710, 2552 + 64)
-
-    case.write(2800, 0x043, 2)
-    case.pulse(25, 3000, STEP_PULSE)
-    case.pulse(1, 3000, STEP_PULSE)
-    case.accept(3200, 2992 + 64)
+    case = Case("pedestal", "pedestal tracking with every time constant on every partition, "
+                "on baselines that use all ten bits")
+    case.note("even wires sit on a baseline of 682 and odd wires on 341, so that every bit of the "
+              "shifted sample and of the shifted pedestal takes both values")
+    case.note("each partition steps k through all eight values, one value every 300 cycles and "
+              "each partition in its own order. Every block ends with a write of k = 0 while the "
+              "wires are flat, which sets the pedestal to exactly 64 times the baseline, so that "
+              "the next write of k acts on a settled pedestal whenever it takes effect")
+    case.note("between the writes, every wire gets clean pulses scaled by 0.6 to 1.6 (reaching the "
+              "sample limit of 1023 on the high baseline) and undershoots below the baseline, at "
+              "random times, so that the pedestal moves and its value shows in the charge of the "
+              "next pulse")
+    case.note("readout offset and width 1024, with accepts after the last block for windows that "
+              "tile the case")
+    block = 300
+    width = 1024
+    case.write(10, 0x051, width)
+    case.write(12, 0x052, width)
+    for wire in range(WIRE_COUNT):
+        case.baseline([wire], 682 if wire % 2 == 0 else 341)
+    first = 100
+    for index in range(8):
+        at = first + block * index
+        for partition in range(4):
+            case.write(at + 2 * partition, 0x040 + partition, (index + 3 * partition) % 8)
+            case.write(at + block - 40 + 2 * partition, 0x040 + partition, 0)
+    for wire in range(WIRE_COUNT):
+        generator = random.Random(100 + wire)
+        for index in range(8):
+            at = first + block * index + 30
+            stop = first + block * (index + 1) - 60
+            while at < stop:
+                if generator.random() < 0.5:
+                    factor = generator.uniform(0.6, 1.6)
+                    shape = tuple(int(value * factor) for value in CLEAN)
+                else:
+                    factor = generator.uniform(0.5, 2.0)
+                    shape = tuple(int(value * factor) for value in UNDERSHOOT)
+                case.pulse(wire, at, shape)
+                at += len(shape) + generator.randint(15, 40)
+    last = first + 8 * block
+    read_back(case, 0, last, width)
     return case
 
 
@@ -385,6 +564,15 @@ def times():
     case.note("an accept in the same cycle as the bunch-counter reset of cycle 4000 is converted "
               "with the marks before it")
     case.note("neighbor hits on wires 28 and 29 across the reset of cycle 4000")
+    case.note("readout offset and width 2048: eight accepts in a row for the window [0x1555, "
+              "0x1d55) and eight for [0x2aaa, 0x32aa), after a bunch-counter reset in cycle "
+              "0x205f, so that every queue entry holds both windows, both marks and both T. "
+              "Hits on the first and last cycle of each window and on the cycles just outside it "
+              "make every bit of the start and end of every entry decide a record")
+    case.note("segment window 5: for every bank b, two wires of bank b in two partitions hit one "
+              "cycle apart, and 4 cycles after the later one the wire left of it and the wire "
+              "right of the other hit together, so that one row holds a left and a right lookup "
+              "of bank b and both match")
     case.pulse(13, 994)
     case.pulse(10, 997)
     case.pulse(14, 998)
@@ -404,32 +592,118 @@ def times():
     case.accept(4000, 0)
     case.pulse(29, 4002)
     case.accept(4100, 40)
+
+    # Eight queued accepts with one window, twice. The windows have complementary low 12 bits
+    # in start and end, and hits on their first and last cycle and just outside them, so that
+    # every bit of the start and end of every queue entry decides a record.
+    case.write(4300, 0x051, 2048)
+    case.write(4302, 0x052, 2048)
+    marks = [4000]
+    for start, wires in ((0x1555, (1, 5, 9, 13)), (0x2AAA, (17, 21, 25, 29))):
+        end = start + 2048
+        for wire, cycle in zip(wires, (start - 1, start, end - 1, end)):
+            case.pulse(wire, cycle)
+        if start == 0x2AAA:
+            case.command(0x205F, BCR)
+            marks.append(0x205F)
+        for index in range(8):
+            case.accept(end + 1 + index, (end - marks[-1]) & 0xFFF)
+
+    # Both lookups of a bank in one row
+    case.write(16900, 0x051, 64)
+    case.write(16902, 0x052, 32)
+    case.write(16904, 0x050, 5)
+    for bank in range(8):
+        at = 17000 + 100 * bank
+        # Wire right_ring - 1 looks up right_ring as its right neighbor and wire left_ring + 1
+        # looks up left_ring as its left one. Both rings sit in this bank and the two wires in
+        # different partitions, so that their writes share a grant cycle.
+        pairs = [(bank + 8 * one, bank + 8 * two) for one in range(4) for two in range(4)]
+        pairs = [(right_ring, left_ring) for right_ring, left_ring in pairs
+                 if right_ring >= 1 and left_ring <= 30 and right_ring != left_ring
+                 and (right_ring - 1) // 8 != (left_ring + 1) // 8]
+        right_ring, left_ring = pairs[(3 * bank) % len(pairs)]
+        case.pulse(right_ring, at)
+        case.pulse(left_ring, at - 1)
+        case.pulse(right_ring - 1, at + 4)
+        case.pulse(left_ring + 1, at + 4)
+        case.accept(at + 70, (at + 64 - 8 - marks[-1]) & 0xFFF)
     return case
 
 
 def quiet():
-    case = Case("quiet", "stale ring entries after 4,096 and 2^18 cycles")
+    case = Case("quiet", "stale ring entries after 4,096 and 2^18 cycles, the sweep of every ring "
+                "and marks with high bits")
     alias = 1 << 18
+    marks = []
+
+    def stamp(time):
+        """T that names the time against the mark in force at it."""
+        mark = max([0] + [m for m in marks if m <= time])
+        return (time - mark) & 0xFFF
+
+    def bunch_reset(cycle):
+        case.command(cycle, BCR)
+        marks.append(cycle)
+
+    case.note("wires 3, 4 and 5 have hits at 90, 100 and 110, every other wire at 150 + 10 w, all "
+              "read back at once with offset and width 512")
     case.note("wire 12 hit at 1918 is read back by its own accept, then an accept 4,182 cycles "
               "later whose 12-bit window covers 1918 again sends only the fresh hit of wire 13, "
               "and wire 13 (4,101 cycles after wire 12) gets no segment")
-    case.note("wire 4 hit at cycle 100 stays the newest entry of its ring while the block is quiet "
-              "for 2^18 cycles, so the sweep empties its ring")
-    case.note("at the 18-bit alias of that hit, neighbor hits on wires 3 and 5 match nothing and "
-              "an accept whose window covers the alias reads only the fresh hits")
+    case.note("bunch-counter resets at 0x15555 and 0x2aaaa, each with neighbor hits just before and "
+              "after it and a second reset 619 and 638 cycles later, and accepts converted against "
+              "the current and against the previous mark, so every bit of both marks takes both "
+              "values in the conversion, the segment times and the record times")
+    case.note("every ring but those written again is emptied by the sweep long before the 18-bit "
+              "alias of its hit")
+    case.note("at the 18-bit alias, neighbor hits on wires 3 and 5 match nothing, and accepts whose "
+              "windows cover the alias of all the early hits read only the fresh hits")
     case.note("wire 12 gets a fresh hit next to the 18-bit alias of its swept hit at 1918: an "
               "accept whose window covers both reads only the fresh one, because the sweep "
               "cleared the fill count")
+    case.write(10, 0x051, 512)
+    case.write(12, 0x052, 512)
+    case.pulse(3, 90)
     case.pulse(4, 100)
+    case.pulse(5, 110)
+    for wire in range(WIRE_COUNT):
+        if wire not in (3, 4, 5):
+            case.pulse(wire, 150 + 10 * wire)
+    case.accept(700, 592)
+    case.write(800, 0x051, 64)
+    case.write(802, 0x052, 32)
     case.pulse(12, 1918)
     case.accept(2100, 1908 + 64)
     case.pulse(13, 1918 + 4101)
     case.accept(6100, (1908 + 4096 + 64) & 0xFFF)
+
+    # Marks with high bits, and the previous mark in use
+    for first, second in ((0x15555, 0x15555 + 619), (0x2AAAA, 0x2AAAA + 638)):
+        case.pulse(22, first - 2)
+        case.pulse(23, first - 1)
+        case.pulse(20, first - 3)
+        case.pulse(21, first + 1)
+        case.pulse(26, first + 40)
+        case.pulse(27, first + 43)
+        bunch_reset(first)
+        case.accept(first + 300, stamp(first + 60))
+        case.pulse(9, second - 30)
+        bunch_reset(second)
+        case.accept(second + 5, stamp(first + 60))
+        case.accept(second + 6, stamp(first + 100))
+        case.accept(second + 300, stamp(second + 40))
+
     case.pulse(3, alias + 97)
     case.pulse(5, alias + 102)
-    case.accept(alias + 300, (80 + 64) & 0xFFF)
+    case.accept(alias + 300, stamp(alias + 80 + 64))
+    case.write(alias + 400, 0x051, 512)
+    case.write(alias + 402, 0x052, 512)
+    case.accept(alias + 1000, stamp(alias + 105 + 512))
+    case.write(alias + 1100, 0x051, 64)
+    case.write(alias + 1102, 0x052, 32)
     case.pulse(12, alias + 1925)
-    case.accept(alias + 2100, (1908 + 64) & 0xFFF)
+    case.accept(alias + 2100, stamp(alias + 1908 + 64))
     return case
 
 
@@ -499,6 +773,8 @@ def readout():
               "and ro_ready low for 33,000 cycles: the stalled event finishes wire 0 and ends "
               "with data lost, and the accept that waited behind it is a header and a "
               "data-lost trailer")
+    case.note("offset and width 1024: 66 hits on wire 16, so its ring is full and every entry is "
+              "in the window, read back while wire 24 is written every 12 cycles")
     case.write(20, 0x052, 64)
     for wire in EVEN:
         case.pulse(wire, 200, NARROW)
@@ -532,6 +808,16 @@ def readout():
     case.accept(8300, 8300)
     case.ready(8350, 8350 + 33000, "low")
     case.accept(9000, 8300)
+
+    # A full ring read to its last entry while the ring eight above it is written
+    deep = 41600
+    case.write(deep, 0x051, 1024)
+    case.write(deep + 2, 0x052, 1024)
+    for index in range(66):
+        case.pulse(16, deep + 100 + 12 * index, NARROW)
+    for index in range(30):
+        case.pulse(24, deep + 1150 + 12 * index, NARROW)
+    case.accept(deep + 1130, deep + 1124)
     return case
 
 
@@ -545,6 +831,24 @@ def reset():
     case.note("epoch 2 ends in the same way with a reset of 40 cycles")
     case.note("epoch 3, cycle 0: a pulse crossing, an accept and a packet that sets the segment "
               "window to 8, seen in a segment 7 cycles apart")
+    case.note("epoch 3 then moves every register away from its reset value (window 12, rise "
+              "minimum 20, offset 100, width 200, k = 2, thresholds 60, wire 31 disabled), "
+              "makes two bunch-counter resets, holds ro_ready low, queues eight accepts, sends an "
+              "orphan data word, and lets all 32 wires fire together (every fourth with four "
+              "pile-up records) so that record FIFOs, input buffers and the segment FIFO are "
+              "loaded when rst_n falls 32 cycles later")
+    case.note("epoch 4: an accept with offset and width 4095 reads no record and a clean trailer "
+              "numbered 0; pulses of 50 above a baseline step of 10 on every wire (found only "
+              "with threshold 40, charge set by k = 4), rises of 8 (split only with rise "
+              "minimum 8) and neighbor hits 8 cycles apart (no segment with window 4); an accept "
+              "with offset and width 2048 covers the times of epoch 3 and reads only the new "
+              "records")
+    case.note("epoch 5 starts in the middle of a ramp of 15 counts per cycle on the even wires, "
+              "which opened a hit before the reset and stays above threshold through it: it "
+              "peaks and rises again by 30 after cycle 0 and gives no record, because the reset "
+              "closed the hit and cleared what it had seen. On the odd wires a pulse starts in "
+              "cycle -1 and gives no record either, and a pulse on wire 3 in cycle 60 is read "
+              "back")
     case.pulse(2, 200)
     case.pulse(3, 204)
     case.accept(400, 192 + 64)
@@ -580,11 +884,57 @@ def reset():
     case.pulse(20, 0)
     case.pulse(21, 7)
     case.accept(300, 64)
+
+    # Every register away from its reset value and every queue loaded when rst_n falls
+    case.write(400, 0x050, 12)
+    case.write(402, 0x044, 20)
+    case.write(404, 0x051, 100)
+    case.write(406, 0x052, 200)
+    for partition in range(4):
+        case.write(408 + 2 * partition, 0x040 + partition, 2)
+    for wire in range(WIRE_COUNT):
+        case.write(420 + 2 * wire, wire, 0x800 | 60 if wire != 31 else 60)
+    case.command(700, BCR)
+    case.command(1100, BCR)
+    case.ready(1100, 1300, "low")
+    for index in range(8):
+        case.accept(1150 + index, 1150 - 1100)
+    case.command(1190, DATA, 0x123)
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, 1200 + wire % 2, TRAIN_4 if wire % 4 == 0 else NARROW)
+    case.reset(1232, 16)
+
+    # After it: reset values, empty queues and rings, marks 0 and event 0
+    case.write(10, 0x051, 4095)
+    case.write(12, 0x052, 4095)
+    case.accept(150, 150)
+    case.baseline(range(WIRE_COUNT), 110, cycle=300)
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, 340 + 10 * wire, (50, 45, 20, 5))
+    for wire in range(0, WIRE_COUNT, 4):
+        case.pulse(wire, 700 + 10 * wire, RISE_AT)
+        case.pulse(wire + 1, 708 + 10 * wire)
+    case.write(1000, 0x051, 2048)
+    case.write(1002, 0x052, 2048)
+    case.accept(2100, 2048)
+    case.reset(3000, 16)
+
+    # Across the last reset: a ramp that opened a hit before it and stays above threshold,
+    # and a pulse whose first sample above threshold is the sample of cycle -1
+    for wire in range(WIRE_COUNT):
+        if wire % 2 == 0:
+            case.pulse(wire, -30, RAMP)
+        else:
+            case.pulse(wire, -1, NARROW)
+    case.pulse(3, 60)
+    case.write(10, 0x051, 200)
+    case.write(12, 0x052, 200)
+    case.accept(300, 150)
     return case
 
 
 def conflict():
-    case = Case("conflict", "four-way bank conflicts at the full merger rate, no record lost",
+    case = Case("conflict", "bank conflicts, full record FIFOs and a full segment FIFO",
                 slack=4, stall=8)
     case.note("segment window 0 and readout width 80")
     case.note("four bursts 16 cycles apart: the even wires fire together and the odd wires one "
@@ -594,6 +944,16 @@ def conflict():
     case.note("then wires 7 and 8, 15 and 16, 23 and 24 fire in the same cycle with wires 0, 31 "
               "and 4 to 28 step 8 loading the banks: each boundary pair gives exactly one of two "
               "segment words (an alternative group), depending on the write order")
+    case.note("each partition in turn: all its wires send ten pile-up records 3 cycles apart, the "
+              "odd wires one cycle after the even ones, so the merger falls behind, the record "
+              "FIFOs fill to four and the later records are dropped; the records that remain are "
+              "read back and the trailer flags the drop")
+    case.note("partitions 0 and 1, then 2 and 3: four records on every wire, with both partitions "
+              "sending the same bank sequence, so hit_ready falls and the record FIFOs fill to "
+              "four without a drop")
+    case.note("segment window 31: three bursts 10 cycles apart on all wires, partition p one "
+              "cycle after partition p - 1, give far more segments than the segment FIFO holds; "
+              "the segment words are optional, the drop is flagged in the next trailer")
     case.write(10, 0x050, 0)
     case.write(12, 0x052, 80)
     for burst in range(4):
@@ -603,6 +963,32 @@ def conflict():
     for wire in (7, 8, 15, 16, 23, 24, 0, 31, 4, 12, 20, 28):
         case.pulse(wire, 1000, NARROW)
     case.accept(1300, 992 + 64)
+
+    # One partition at a time: ten records on each of its wires within 30 cycles, more than the
+    # merger takes, so every record FIFO fills and drops
+    for partition in range(4):
+        at = 1500 + 300 * partition
+        for local in range(WIRES):
+            case.pulse(8 * partition + local, at + local % 2, TRAIN_10)
+        case.accept(at + 200, at + 56)
+
+    # Two partitions at a time with the same bank sequence: four records on each wire, so the
+    # record FIFOs fill to four behind a held hit_ready, and none can drop
+    for pair in range(2):
+        at = 2800 + 300 * pair
+        for wire in range(16 * pair, 16 * pair + 16):
+            case.pulse(wire, at + wire % 2, TRAIN_4)
+        case.accept(at + 200, at + 56)
+
+    # Segment window 31 and three bursts of all 32 wires, the partitions one cycle apart: up to
+    # four segments per cycle against one sent, so the segment FIFO overflows
+    # The readout is idle by then, so the next trailer surely carries the drop.
+    case.write(6900, 0x050, 31)
+    for burst in range(3):
+        for wire in range(WIRE_COUNT):
+            case.pulse(wire, 7000 + 10 * burst + wire // WIRES, NARROW)
+    case.accept(7200, 6992 + 64)
+    case.accept(7400, 7200)
     return case
 
 
