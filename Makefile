@@ -1,0 +1,249 @@
+# Platte-WHF implementation flow (OpenROAD-flow-scripts with the hooks in flow/)
+#
+# Each stage runs again only when the content of its inputs has changed
+# (flow/stage.sh), and writes its database under build/<level>/.
+
+PROJECT := $(CURDIR)
+BUILD ?= build
+
+# 8 threads for one run, 4 each when make runs two side by side (-j2)
+NUM_CORES ?= $(if $(filter -j%,$(filter-out -j1,$(MAKEFLAGS))),4,8)
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+STAGE = flow/stage.sh
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) BUILD_DIR=$(PROJECT)/$(BUILD)
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+COMMON_FLOW = flow/common.mk flow/stage.sh
+FLOORPLAN_FLOW = flow/outline.tcl flow/tapcell.tcl flow/pin_rows.tcl
+PLACE_FLOW = flow/padding.tcl flow/connect.tcl
+
+# Partition
+HITFIND_RTL ?= $(call json_files,designs/whf_hitfind.json)
+HF = $(BUILD)/whf_hitfind
+HF_RESULTS = $(HF)/orfs/results/sky130hd/whf_hitfind/base
+HF_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/whf_hitfind/config.mk \
+    VERILOG_FILES="$(addprefix $(PROJECT)/,$(HITFIND_RTL))"
+HF_FLOW = $(COMMON_FLOW) flow/whf_hitfind/config.mk
+
+# Top
+TOP_RTL ?= $(call json_files,design.json)
+TOP = $(BUILD)/whf_top
+TOP_RESULTS = $(TOP)/orfs/results/sky130hd/whf_top/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/whf_top/config.mk \
+    VERILOG_FILES="$(addprefix $(PROJECT)/,$(TOP_RTL))"
+TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
+
+KIT = $(BUILD)/kit
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+
+.PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind abstract-hitfind \
+    synth-top floorplan-top place-top kit ci-flow early check-floorplan pictures timing
+
+all: place
+
+place: place-hitfind place-top
+
+# Run-time copies of the SRAM views
+kit:
+	$(STAGE) $(KIT)/kit.sha256 $(KIT)/$(SRAM).lef flow/kit_views.sh flow/antenna_lef.py -- \
+	    flow/kit_views.sh $(KIT)
+
+# Partition
+synth-hitfind:
+	$(STAGE) $(HF)/synth.sha256 $(HF_RESULTS)/1_synth.odb \
+	    $(HITFIND_RTL) designs/whf_hitfind.json constraints/whf_hitfind.sdc flow/whf_hitfind/flow.sdc \
+	    flow/scan_replace.tcl $(HF_FLOW) -- \
+	    $(MAKE) --no-print-directory do-synth-hitfind
+
+floorplan-hitfind: synth-hitfind
+	$(STAGE) $(HF)/floorplan.sha256 $(HF_RESULTS)/2_floorplan.odb \
+	    $(HF)/synth.sha256 $(FLOORPLAN_FLOW) flow/whf_hitfind/pins.tcl flow/whf_hitfind/pdn.tcl $(HF_FLOW) -- \
+	    $(MAKE) --no-print-directory do-floorplan-hitfind
+
+gp-hitfind: floorplan-hitfind
+	$(STAGE) $(HF)/gp.sha256 $(HF_RESULTS)/3_3_place_gp.odb $(HF)/floorplan.sha256 flow/connect.tcl $(HF_FLOW) -- \
+	    $(HF_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place-hitfind: gp-hitfind
+	$(STAGE) $(HF)/place.sha256 $(HF_RESULTS)/3_place.odb \
+	    $(HF)/gp.sha256 $(PLACE_FLOW) flow/whf_hitfind/layers.tcl $(HF_FLOW) -- \
+	    $(HF_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The top needs the partition's clock tree: a view of the placed partition
+# has its clk pin driving every flop unbuffered (4.8 ns of clock latency)
+cts-hitfind: place-hitfind
+	$(STAGE) $(HF)/cts.sha256 $(HF_RESULTS)/4_cts.odb $(HF)/place.sha256 flow/post_cts.tcl $(HF_FLOW) -- \
+	    $(HF_ORFS) do-4_1_cts do-4_cts
+
+# Views of the partition after its clock tree for the top: one session per
+# corner, since with several corners loaded every view gets the slow
+# clock-to-output
+abstract-hitfind: cts-hitfind
+	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/cts.sha256 flow/antenna_lef.py $(HF_FLOW) -- \
+	    $(MAKE) --no-print-directory do-abstract-hitfind
+
+# Top
+synth-top: kit abstract-hitfind
+	$(STAGE) $(TOP)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
+	    $(TOP_RTL) design.json constraints/whf_top.sdc flow/whf_top/flow.sdc flow/scan_replace.tcl \
+	    $(KIT)/kit.sha256 $(HF)/abstract.sha256 $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-synth-top
+
+floorplan-top: synth-top
+	$(STAGE) $(TOP)/floorplan.sha256 $(TOP_RESULTS)/2_floorplan.odb \
+	    $(TOP)/synth.sha256 $(FLOORPLAN_FLOW) flow/whf_top/macros.tcl flow/whf_top/pins.tcl flow/whf_top/pdn.tcl \
+	    $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-floorplan-top
+
+place-top: floorplan-top
+	$(STAGE) $(TOP)/place.sha256 $(TOP_RESULTS)/3_place.odb \
+	    $(TOP)/floorplan.sha256 $(PLACE_FLOW) flow/whf_top/layers.tcl $(TOP_FLOW) -- \
+	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	        do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Steps behind the stages
+#
+# OpenSTA reads no signed ports (STA-0171), which Yosys writes for kept
+# modules; the bits of a mapped netlist carry no sign, so the word goes.
+UNSIGN = sed -i -E 's/^( *(input|output|inout|wire)) signed /\1 /'
+
+.PHONY: do-synth-hitfind do-floorplan-hitfind do-abstract-hitfind do-synth-top do-floorplan-top
+do-synth-hitfind:
+	$(HF_ORFS) do-yosys-canonicalize do-yosys
+	$(UNSIGN) $(HF_RESULTS)/1_2_yosys.v
+	$(HF_ORFS) do-1_synth
+
+do-floorplan-hitfind:
+	rm -f $(HF)/outline.mk
+	$(HF_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	test -f $(HF)/outline.mk
+	$(HF_ORFS) do-floorplan
+
+do-abstract-hitfind:
+	rm -f $(HF)/whf_hitfind.lef
+	for corner in slow fast typ; do \
+	    $(HF_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=4_cts || exit 1; \
+	    cp $(HF_RESULTS)/whf_hitfind_$$corner.lib $(HF)/whf_hitfind_$$corner.lib || exit 1; \
+	done
+	$(PYTHON) flow/antenna_lef.py $(HF_RESULTS)/whf_hitfind.lef $(HF)/whf_hitfind.lef
+
+do-synth-top:
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(UNSIGN) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) do-1_synth
+
+do-floorplan-top:
+	rm -f $(TOP)/outline.mk
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	test -f $(TOP)/outline.mk
+	$(TOP_ORFS) do-floorplan
+
+# CI: the partition through global placement, then its constraints (signoff
+# --early: unconstrained endpoints, names that match nothing) and its
+# macros and supplies
+ci-flow: gp-hitfind
+	signoff run signoff/whf_hitfind.toml --early $(HF_RESULTS)/3_3_place_gp.odb \
+	    --out $(BUILD)/signoff/whf_hitfind.ci -j $(NUM_CORES)
+	CI_ODB=$(HF_RESULTS)/3_3_place_gp.odb $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/ci_checks.tcl
+
+# Constraints and taps of both levels before routing: the placed partition,
+# and the top's synthesized netlist (or EARLY_TOP=$(TOP_RESULTS)/3_place.odb)
+EARLY_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
+early: place-hitfind synth-top
+	signoff run signoff/whf_hitfind.toml --early $(HF_RESULTS)/3_place.odb \
+	    --out $(BUILD)/signoff/whf_hitfind.early -j $(NUM_CORES)
+	signoff run signoff/whf_top.toml --early $(EARLY_TOP) \
+	    --out $(BUILD)/signoff/whf_top.early -j $(NUM_CORES)
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: place-hitfind place-top
+	CHECK_LEVEL=whf_hitfind CHECK_ODB=$(HF_RESULTS)/3_place.odb CHECK_FLOORPLAN=$(HF_RESULTS)/2_floorplan.odb \
+	    CHECK_CONFIG="flow/common.mk flow/whf_hitfind/config.mk" \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	CHECK_LEVEL=whf_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN=$(TOP_RESULTS)/2_floorplan.odb \
+	    CHECK_CONFIG="flow/common.mk flow/whf_top/config.mk" \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Pictures of the placed levels: build/whf_hitfind/placed.png, build/whf_top/placed.png
+pictures: place-hitfind place-top
+	PICTURE_ODB=$(HF_RESULTS)/3_place.odb PICTURE_TSV=$(HF)/placed.tsv $(OPENROAD) -exit -no_init flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd tsv=$(HF)/placed.tsv -rd png=$(HF)/placed.png -rd width=900
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_TSV=$(TOP)/placed.tsv $(OPENROAD) -exit -no_init flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd tsv=$(TOP)/placed.tsv -rd png=$(TOP)/placed.png -rd width=1200
+
+.PHONY: clean-hitfind clean-top
+clean-hitfind:
+	rm -rf $(HF)
+
+clean-top:
+	rm -rf $(TOP)
+
+# Slack of the placed levels in the sign-off modes: build/<level>/timing_<mode>.rpt
+timing: place-hitfind place-top
+	for mode in func shift; do \
+	    REPORT_STAGE=3_place REPORT_MODE=$$mode $(HF_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$mode > $(HF)/timing_$$mode.rpt 2>&1 || exit 1; \
+	    grep -q "^worst slack max" $(HF)/timing_$$mode.rpt || exit 1; \
+	    REPORT_STAGE=3_place REPORT_MODE=$$mode $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$mode > $(TOP)/timing_$$mode.rpt 2>&1 || exit 1; \
+	    grep -q "^worst slack max" $(TOP)/timing_$$mode.rpt || exit 1; \
+	done
+	grep -H "^worst slack\|^tns" $(HF)/timing_*.rpt $(TOP)/timing_*.rpt
+
+# Global-route probe of the placed levels (congestion only, no database kept)
+.PHONY: route-probe
+route-probe: place-hitfind place-top
+	$(HF_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+	grep -q "Final congestion report" $(HF)/orfs/logs/sky130hd/whf_hitfind/base/route_probe.log
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+	grep -q "Final congestion report" $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
+	grep -A10 "Final congestion report" $(HF)/orfs/logs/sky130hd/whf_hitfind/base/route_probe.log \
+	    $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
+
+# Reference model, cases, bench and probe
+.PHONY: model-test cases cases-check bench probe
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# The committed cases must be what the generator writes
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	mkdir -p $(BUILD)/cases-check
+	cp -r model tests $(BUILD)/cases-check/
+	cd $(BUILD)/cases-check && $(PYTHON) tests/cases/generate.py > /dev/null
+	diff -r -q -x '__pycache__' tests/cases $(BUILD)/cases-check/tests/cases
+
+bench:
+	tb/run_bench.sh
+
+probe:
+	tests/probe/run.sh workload conflict
+
+# Project checks that signoff does not make
+-include scripts/checks.mk
+
+# CI: function sign-off of both levels, the partition flow through global
+# placement, the early constraint checks and the floorplan script. The
+# closing line counts the steps.
+CI_STEPS = model-test cases-check ci-signoff-top ci-signoff-hitfind probe ci-flow early check-floorplan
+.PHONY: ci ci-signoff-top ci-signoff-hitfind
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "CI STEP FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff-top:
+	signoff run signoff/whf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/whf_top.ci
+
+ci-signoff-hitfind:
+	signoff run signoff/whf_hitfind.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/whf_hitfind.ci-function

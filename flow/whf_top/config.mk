@@ -1,0 +1,36 @@
+# ORFS configuration of the top level
+
+export DESIGN_NAME = whf_top
+export DESIGN_NICKNAME = whf_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(PROJECT_DIR)/" + f for f in json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+
+# Macros: the SRAM banks (run-time copies of the kit's views) and the
+# partition's abstract, one Liberty view per corner
+PARTITION_DIR = $(BUILD_DIR)/whf_hitfind
+export ADDITIONAL_LEFS = $(KIT_VIEWS)/$(SRAM).lef $(PARTITION_DIR)/whf_hitfind.lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+    $(PARTITION_DIR)/orfs/results/sky130hd/whf_hitfind/base/6_final.gds
+MACRO_LIBS_SLOW = $(KIT_VIEWS)/$(SRAM).lib $(PARTITION_DIR)/whf_hitfind_slow.lib
+MACRO_LIBS_FAST = $(KIT_VIEWS)/$(SRAM).lib $(PARTITION_DIR)/whf_hitfind_fast.lib
+MACRO_LIBS_TYP = $(KIT_VIEWS)/$(SRAM).lib $(PARTITION_DIR)/whf_hitfind_typ.lib
+
+# Synthesis: the partition is a hardened block
+export SYNTH_BLACKBOXES = whf_hitfind
+
+# Floorplan: 46% of the core counting SRAMs and partitions, about 2:1
+export OUTLINE_UTILIZATION = 46
+export OUTLINE_ASPECT = 2.0
+export OUTLINE_MARGIN = 10.0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/whf_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/whf_top/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/whf_top/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# Placement: the hub logic is spread thin and inflated where the router
+# would be short; packed at 0.50 without that, the hub overflowed in global
+# routing
+export PLACE_DENSITY = 0.40
+export GPL_ROUTABILITY_DRIVEN = 1
