@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup
+slack at ss_100C_1v60 in ``func`` (flow SDC unless stated), hold is at
+ff_n40C_1v95, both before the clock tree unless the stage says otherwise.
+Overflow is the global-route probe's total. A record of each run that
+changed the design or the scripts follows the table.
+
+======  ===========  ===============  =========  ========  ========  ========  =====  ============================
+run     level        stage reached    WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area
+======  ===========  ===============  =========  ========  ========  ========  =====  ============================
+P1      whf_hitfind  synthesis        n/a        n/a       n/a        n/a       n/a    14,556 cells, 116,372 um2
+P2      whf_hitfind  detailed place   +3.39      0         +0.05      0         n/r    18,187 inst., 51.9% of core
+P3      whf_hitfind  clock tree       +2.42      0         +0.18      n/r       n/r    110 hold buffers added
+T1      whf_top      detailed place   -0.31      n/r       n/r        n/r       n/r    partition view before CTS
+T2      whf_top      detailed place   +0.22      0         n/r        17,975    n/r    partitions flush south
+T3      whf_top      detailed place   +0.79      0         n/r        2,588     n/r    buffer band under partitions
+T4      whf_top      detailed place   +0.66      0         -0.88      0         n/r    83,928 inst., 47.9% of core
+======  ===========  ===============  =========  ========  ========  ========  =====  ============================
+
+n/a: not applicable at that stage. n/r: not run at that stage.
+All rows come from the flow at commit b612906 (``make place``, 8 threads);
+P1 and T4 are the configuration that is committed.
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts and the choice of ``WIRES``, the
+  pedestal loop's slack (P1).
+- ``top_congestion.rst``: the top from 17,975 to 0 overflow (T1 to T4).
+- ``bench_mutants.rst``: the bench from 19 to 28 of 30 mutants caught.
+
+Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
+cells coloured by module, drawn from the placed databases.
