@@ -253,8 +253,19 @@ placed          about 77,000     with 8 SRAMs
 ==============  ==============  ==============
 
 ``WIRES`` is set, after the first synthesis, to the value in 6, 8 or 10
-that brings the partition nearest 16,000 cells. The counts of the first
-synthesis are recorded in the run records.
+that brings the partition nearest 16,000 cells. The first synthesis in the
+flow gave 14,556 cells (116,372 um2 before scan) at ``WIRES = 8``. Cells
+grow with the wires, so 10 wires would give about 18,200 and 6 about
+10,900, and ``WIRES`` stays at 8.
+
+The top's own logic came to 30,427 cells at its first synthesis, 2.3 times
+the estimate. The estimate left out the bank-local registers and their
+clock gates (about 2,900 cells), the lookup row queues and most of the
+readout engine (4,400 cells, 1,700 of them flops). The count is above the
+26,000 that the limits give as a ceiling for the estimate, and within the
+size check's bar of 1.5 times that figure. As placed, the two levels hold
+about 95,300 cells (4 x 14,651 plus 36,744) and 8 SRAMs, against the 77,000
+of the estimate.
 
 Verification
 ------------
