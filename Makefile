@@ -9,6 +9,9 @@ BUILD ?= build
 # 8 threads for one run, 4 each when make runs two side by side (-j2)
 NUM_CORES ?= $(if $(filter -j%,$(filter-out -j1,$(MAKEFLAGS))),4,8)
 
+# The final report saves its pictures through the GUI, which needs a display
+export QT_QPA_PLATFORM ?= offscreen
+
 PYTHON ?= python3
 OPENROAD ?= openroad
 STAGE = flow/stage.sh
@@ -38,8 +41,9 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind abstract-hitfind \
-    synth-top floorplan-top place-top kit ci-flow early check-floorplan pictures timing
+.PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
+    final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
+    ci-flow early check-floorplan pictures timing
 
 all: place
 
@@ -63,7 +67,7 @@ floorplan-hitfind: synth-hitfind
 	    $(MAKE) --no-print-directory do-floorplan-hitfind
 
 gp-hitfind: floorplan-hitfind
-	$(STAGE) $(HF)/gp.sha256 $(HF_RESULTS)/3_3_place_gp.odb $(HF)/floorplan.sha256 flow/connect.tcl $(HF_FLOW) -- \
+	$(STAGE) $(HF)/gp.sha256 $(HF_RESULTS)/3_3_place_gp.odb $(HF)/floorplan.sha256 flow/scan_stitch.tcl $(HF_FLOW) -- \
 	    $(HF_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place-hitfind: gp-hitfind
@@ -71,17 +75,29 @@ place-hitfind: gp-hitfind
 	    $(HF)/gp.sha256 $(PLACE_FLOW) flow/whf_hitfind/layers.tcl $(HF_FLOW) -- \
 	    $(HF_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# The top needs the partition's clock tree: a view of the placed partition
-# has its clk pin driving every flop unbuffered (4.8 ns of clock latency)
 cts-hitfind: place-hitfind
 	$(STAGE) $(HF)/cts.sha256 $(HF_RESULTS)/4_cts.odb $(HF)/place.sha256 flow/post_cts.tcl $(HF_FLOW) -- \
 	    $(HF_ORFS) do-4_1_cts do-4_cts
 
-# Views of the partition after its clock tree for the top: one session per
-# corner, since with several corners loaded every view gets the slow
-# clock-to-output
-abstract-hitfind: cts-hitfind
-	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/cts.sha256 flow/antenna_lef.py $(HF_FLOW) -- \
+# Global routing fails on overflow, so detailed routing starts only from a
+# clean global route
+grt-hitfind: cts-hitfind
+	$(STAGE) $(HF)/grt.sha256 $(HF_RESULTS)/5_1_grt.odb $(HF)/cts.sha256 flow/antennas.tcl \
+	    flow/whf_hitfind/layers.tcl $(HF_FLOW) -- \
+	    $(HF_ORFS) do-5_1_grt
+
+route-hitfind: grt-hitfind
+	$(STAGE) $(HF)/route.sha256 $(HF_RESULTS)/5_route.odb $(HF)/grt.sha256 $(HF_FLOW) -- \
+	    $(HF_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-hitfind: route-hitfind
+	$(STAGE) $(HF)/final.sha256 $(HF_RESULTS)/6_final.gds $(HF)/route.sha256 $(HF_FLOW) -- \
+	    $(HF_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Views of the routed partition for the top
+abstract-hitfind: final-hitfind
+	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/final.sha256 flow/views.tcl flow/antenna_lef.py \
+	    constraints/whf_hitfind.sdc $(HF_FLOW) -- \
 	    $(MAKE) --no-print-directory do-abstract-hitfind
 
 # Top
@@ -99,9 +115,51 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(STAGE) $(TOP)/place.sha256 $(TOP_RESULTS)/3_place.odb \
-	    $(TOP)/floorplan.sha256 $(PLACE_FLOW) flow/whf_top/layers.tcl $(TOP_FLOW) -- \
+	    $(TOP)/floorplan.sha256 $(PLACE_FLOW) flow/scan_stitch.tcl flow/whf_top/layers.tcl $(TOP_FLOW) -- \
 	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	        do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The SRAM clock pins go on the register tree, the partitions' clk pins are
+# balanced by their views' insertion delay
+cts-top: place-top
+	$(STAGE) $(TOP)/cts.sha256 $(TOP_RESULTS)/4_cts.odb $(TOP)/place.sha256 flow/post_cts.tcl \
+	    flow/whf_top/pre_cts.tcl flow/whf_top/post_cts.tcl $(TOP_FLOW) -- \
+	    $(TOP_ORFS) do-4_1_cts do-4_cts
+
+grt-top: cts-top
+	$(STAGE) $(TOP)/grt.sha256 $(TOP_RESULTS)/5_1_grt.odb $(TOP)/cts.sha256 flow/antennas.tcl \
+	    flow/whf_top/layers.tcl $(TOP_FLOW) -- \
+	    $(TOP_ORFS) do-5_1_grt
+
+route-top: grt-top
+	$(STAGE) $(TOP)/route.sha256 $(TOP_RESULTS)/5_route.odb $(TOP)/grt.sha256 $(TOP_FLOW) -- \
+	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: route-top
+	$(STAGE) $(TOP)/final.sha256 $(TOP_RESULTS)/6_final.gds $(TOP)/route.sha256 $(TOP_FLOW) -- \
+	    $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Sign-off of both levels from the sources: every stage to GDS, the
+# sign-off runs (the partition first, since the top's levels check reads its
+# verdict) and the project's own checks. A failed step does not stop the
+# others; the closing line counts them.
+SIGNOFF_STEPS = signoff-hitfind signoff-top flat-timing bank-paths xcheck scan-shift port-skew utilization
+.PHONY: signoff signoff-hitfind signoff-top
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "SIGNOFF STEP FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-hitfind: final-hitfind
+	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES)
+
+signoff-top: final-top
+	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES)
 
 # Steps behind the stages
 #
@@ -122,10 +180,10 @@ do-floorplan-hitfind:
 	$(HF_ORFS) do-floorplan
 
 do-abstract-hitfind:
-	rm -f $(HF)/whf_hitfind.lef
+	rm -f $(HF)/whf_hitfind.lef $(HF)/whf_hitfind_*.lib
 	for corner in slow fast typ; do \
-	    $(HF_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=4_cts || exit 1; \
-	    cp $(HF_RESULTS)/whf_hitfind_$$corner.lib $(HF)/whf_hitfind_$$corner.lib || exit 1; \
+	    $(HF_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    test -f $(HF)/whf_hitfind_$$corner.lib || exit 1; \
 	done
 	$(PYTHON) flow/antenna_lef.py $(HF_RESULTS)/whf_hitfind.lef $(HF)/whf_hitfind.lef
 
@@ -191,6 +249,18 @@ timing: place-hitfind place-top
 	    grep -q "^worst slack max" $(TOP)/timing_$$mode.rpt || exit 1; \
 	done
 	grep -H "^worst slack\|^tns" $(HF)/timing_*.rpt $(TOP)/timing_*.rpt
+
+# Pictures of the routed levels from their GDS (build/<level>/routed.png) and
+# the top's global-route congestion map (build/whf_top/congestion.png)
+.PHONY: pictures-routed congestion-top
+pictures-routed: final-hitfind final-top
+	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+
+congestion-top: grt-top
+	rm -f $(TOP)/congestion.png
+	PICTURE_WIDTH=1200 $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	test -f $(TOP)/congestion.png
 
 # Global-route probe of the placed levels (congestion only, no database kept)
 .PHONY: route-probe

@@ -29,9 +29,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+# Drivers and loads. The timing views for the top are written without the
+# drivers (flow/views.tcl sets timing_views), since write_timing_model would
+# count the clock driver into every arc.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets

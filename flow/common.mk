@@ -36,8 +36,8 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export MACRO_HALO = 10
 
-# Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+# Placement: scan chains are stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
@@ -51,5 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# Global route
+# Global route: antennas are repaired in the hook, with a margin on the ratio
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NICKNAME)/layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

@@ -72,6 +72,20 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses whf_reset_sync in scan shift, so rst_n reaches every flop directly"
 
+# The record's wire field is 6 bits wide for up to 63 wires, and the
+# partition's local wire index stays below WIRES = 8
+[[allow]]
+what = "constant_output"
+names = ["hit_data[28]", "hit_data[29]", "hit_data[30]"]
+reason = "the top bits of the 6-bit wire field are 0 for a partition of 8 wires and are tied low"
+
+# Bit 10 of a wire's configuration word has no function (the interface
+# specification, section Partition ports: other bits are ignored)
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[10]"]
+reason = "bit 10 of the wire configuration word is unused: [11] is the enable and [9:0] the threshold"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -34,3 +34,11 @@ export MAX_ROUTING_LAYER = met5
 # routing
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree: the SRAM clock pins join the register tree after it is built
+export PRE_CTS_TCL = $(FLOW_DIR)/whf_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/whf_top/post_cts.tcl
+
+# Global route: antenna diodes on long nets broke the slew limit after
+# repair at the stock margin
+export SLEW_MARGIN = 50
