@@ -52,6 +52,27 @@ whf_top dut (
     .ro_ready(ro_ready)
 );
 
+// Probe points: the builder's request register, each bank's read grant,
+// return registers and write, and the time counter (probe_names.vh, from
+// tests/probe/run.sh). On a flat netlist the issue side is read from the
+// registers one stage later, so it is seen EVENT_DELAY cycles late and
+// note_issue takes that off again.
+wire        issue_seen;
+wire [7:0]  left_request_seen;
+wire [7:0]  right_request_seen;
+wire [7:0]  read_issue_seen;
+wire [7:0]  left_return;
+wire [7:0]  right_return;
+wire [7:0]  read_return;
+wire [7:0]  write_seen;
+wire [8*18-1:0] write_time_seen;
+wire [17:0] time_seen;
+
+`include "probe_names.vh"
+
+wire [3:0] writes_now = write_seen[0] + write_seen[1] + write_seen[2] + write_seen[3]
+    + write_seen[4] + write_seen[5] + write_seen[6] + write_seen[7];
+
 // Issue cycles waiting for their return, per bank and kind
 integer issued [0:7][0:2][0:15];
 integer issue_head [0:7][0:2];
@@ -64,10 +85,11 @@ integer errors = 0;
 integer ring_delay_max = 0;
 integer bank;
 integer kind;
+integer probe_bank;
 
 task automatic note_issue(input integer b, input integer k);
     begin
-        issued[b][k][issue_tail[b][k] % 16] = cycle;
+        issued[b][k][issue_tail[b][k] % 16] = cycle - EVENT_DELAY;
         issue_tail[b][k] = issue_tail[b][k] + 1;
     end
 endtask
@@ -90,46 +112,31 @@ task automatic note_return(input integer b, input integer k);
     end
 endtask
 
-task automatic note_write(input integer b, input [31:0] data);
+task automatic note_write(input integer b, input [17:0] time_written);
     integer delay;
     begin
-        delay = (dut.tcount - data[30:13]) & 18'h3ffff;
+        delay = (time_seen - EVENT_DELAY - time_written) & 18'h3ffff;
         if (delay > ring_delay_max)
             ring_delay_max = delay;
     end
 endtask
 
-// One bank's probes: lookups count from the builder's request register
-// (taken in the issue cycle), reads from the readout's granted request.
-`define PROBE_BANK(N) \
-    always @(posedge clk) begin \
-        if (rst_n) begin \
-            if (dut.u_builder.lookup_issue && dut.u_builder.lookup_request_left_valid[N]) note_issue(N, 0); \
-            if (dut.u_builder.lookup_issue && dut.u_builder.lookup_request_right_valid[N]) note_issue(N, 1); \
-            if (dut.u_bank_``N.read_valid && dut.u_bank_``N.read_grant) note_issue(N, 2); \
-            if (dut.u_bank_``N.return_left_valid) note_return(N, 0); \
-            if (dut.u_bank_``N.return_right_valid) note_return(N, 1); \
-            if (dut.u_bank_``N.return_read_valid) note_return(N, 2); \
-            if (dut.u_bank_``N.write_valid) note_write(N, dut.u_bank_``N.write_data); \
-        end \
-    end
-
-`PROBE_BANK(0)
-`PROBE_BANK(1)
-`PROBE_BANK(2)
-`PROBE_BANK(3)
-`PROBE_BANK(4)
-`PROBE_BANK(5)
-`PROBE_BANK(6)
-`PROBE_BANK(7)
-
-wire [3:0] writes_now = dut.u_bank_0.write_valid + dut.u_bank_1.write_valid + dut.u_bank_2.write_valid
-    + dut.u_bank_3.write_valid + dut.u_bank_4.write_valid + dut.u_bank_5.write_valid
-    + dut.u_bank_6.write_valid + dut.u_bank_7.write_valid;
-
-always @(posedge clk) begin
-    if (rst_n)
+// Lookups count from the builder's request register (taken in the issue
+// cycle), reads from the readout's granted request. Outputs of registers are
+// read half a cycle after the edge.
+always @(negedge clk) begin
+    if (rst_n) begin
+        for (probe_bank = 0; probe_bank < 8; probe_bank = probe_bank + 1) begin
+            if (issue_seen && left_request_seen[probe_bank]) note_issue(probe_bank, 0);
+            if (issue_seen && right_request_seen[probe_bank]) note_issue(probe_bank, 1);
+            if (read_issue_seen[probe_bank]) note_issue(probe_bank, 2);
+            if (left_return[probe_bank]) note_return(probe_bank, 0);
+            if (right_return[probe_bank]) note_return(probe_bank, 1);
+            if (read_return[probe_bank]) note_return(probe_bank, 2);
+            if (write_seen[probe_bank]) note_write(probe_bank, write_time_seen[18*probe_bank +: 18]);
+        end
         writes_histogram[writes_now] = writes_histogram[writes_now] + 1;
+    end
 end
 
 // Clock and stimulus
