@@ -94,9 +94,13 @@ final-hitfind: route-hitfind
 	$(STAGE) $(HF)/final.sha256 $(HF_RESULTS)/6_final.gds $(HF)/route.sha256 $(HF_FLOW) -- \
 	    $(HF_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Views of the routed partition for the top
-abstract-hitfind: final-hitfind
-	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/final.sha256 flow/views.tcl flow/antenna_lef.py \
+# Views of the partition for the top, from the routed database. CI takes
+# them from placement (VIEWS_STAGE=3_place), since it needs the top only
+# through placement.
+export VIEWS_STAGE ?= 6_final
+VIEWS_AFTER = $(if $(filter 6_final,$(VIEWS_STAGE)),final,place)
+abstract-hitfind: $(VIEWS_AFTER)-hitfind
+	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/$(VIEWS_AFTER).sha256 flow/views.tcl flow/antenna_lef.py \
 	    constraints/whf_hitfind.sdc $(HF_FLOW) -- \
 	    $(MAKE) --no-print-directory do-abstract-hitfind
 
@@ -300,13 +304,16 @@ probe:
 # CI: function sign-off of both levels, the partition flow through global
 # placement, the early constraint checks and the floorplan script. The
 # closing line counts the steps.
-CI_STEPS = model-test cases-check ci-signoff-top ci-signoff-hitfind probe ci-flow early check-floorplan
+# CI builds in a folder of its own, with the partition's views taken from
+# placement, so that it stops at the top's placement.
+CI_STEPS = model-test cases-check ci-signoff-top ci-signoff-hitfind probe xcheck checks-bad-inputs ci-flow early \
+    check-floorplan
 .PHONY: ci ci-signoff-top ci-signoff-hitfind
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step BUILD=$(BUILD)/ci VIEWS_STAGE=3_place; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI STEP FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -1,0 +1,17 @@
+name,figure,value
+whf_hitfind,bench_cycles,4290
+whf_hitfind,bench_samples_per_cycle,32
+whf_hitfind,bench_segment_latency,23
+whf_hitfind,cell_area_um2,146554
+whf_hitfind,core_area_um2,265575
+whf_hitfind,die_area_um2,276610
+whf_hitfind,excepted_endpoints,1542
+whf_hitfind,exceptions,4
+whf_hitfind,hold_slack_ns,0.093472
+whf_hitfind,max_delays_ns,29.9
+whf_hitfind,period_ns,12.475
+whf_hitfind,power_mw,13.9933
+whf_hitfind,setup_slack_ns,2.20692
+whf_hitfind,synth_cells,14556
+whf_hitfind,timed_endpoints,11756
+whf_hitfind,wire_length_um,410405
