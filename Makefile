@@ -41,6 +41,7 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
+.PHONY: eco-top do-eco-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -143,6 +144,19 @@ final-top: route-top
 	$(STAGE) $(TOP)/final.sha256 $(TOP_RESULTS)/6_final.gds $(TOP)/route.sha256 $(TOP_FLOW) -- \
 	    $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# Timing ECO on the routed top (flow/eco.tcl), as a variant of its own
+TOP_ECO = $(TOP)/orfs/results/sky130hd/whf_top/eco
+eco-top: final-top
+	$(STAGE) $(TOP)/eco.sha256 $(TOP_ECO)/6_final.gds $(TOP)/final.sha256 flow/eco.tcl flow/padding.tcl $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco-top
+
+do-eco-top:
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_BASE=$(PROJECT)/$(TOP_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Sign-off of both levels from the sources: every stage to GDS, the
 # sign-off runs (the partition first, since the top's levels check reads its
 # verdict) and the project's own checks. A failed step does not stop the
@@ -162,7 +176,7 @@ signoff:
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES)
 
-signoff-top: final-top
+signoff-top: eco-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES)
 
 # Steps behind the stages
@@ -257,9 +271,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind final-top
+pictures-routed: final-hitfind eco-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png

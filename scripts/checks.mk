@@ -12,7 +12,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_HF_RESULTS = $(BUILD)/whf_hitfind/orfs/results/sky130hd/whf_hitfind/base
 CHECK_TOP_RESULTS = $(BUILD)/whf_top/orfs/results/sky130hd/whf_top/base
 
-# Latest database of a level, and the latest one with a clock tree
+# Latest database of a level, and the latest one with a clock tree; the
+# top's timing ECO writes a variant of its own
+CHECK_TOP_ECO = $(BUILD)/whf_top/orfs/results/sky130hd/whf_top/eco
 latest_odb = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 4_cts.odb 3_place.odb)))
 tree_odb = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 4_cts.odb)))
 
@@ -26,7 +28,7 @@ CHECK_TOP_NETLIST ?= $(FINAL_TOP)
 CHECK_TOP_SPEF ?= $(CHECKS)/spef/whf_top_CORNER.spef
 TOP_STAGE = final
 else
-CHECK_TOP_ODB ?= $(call latest_odb,$(CHECK_TOP_RESULTS))
+CHECK_TOP_ODB ?= $(firstword $(wildcard $(CHECK_TOP_ECO)/6_final.odb) $(call latest_odb,$(CHECK_TOP_RESULTS)))
 CHECK_TOP_NETLIST ?= $(CHECKS)/netlists/whf_top.v
 CHECK_TOP_SPEF ?= $(CHECKS)/netlists/whf_top.spef
 TOP_STAGE = $(notdir $(CHECK_TOP_ODB)) with estimated parasitics
@@ -96,7 +98,7 @@ bank-paths: $(call made_inputs,$(CHECK_TOP_NETLIST) $(CHECK_HITFIND_NETLIST) $(C
 # Each level needs a database with a clock tree (4_cts.odb or 6_final.odb).
 PORT_LEVELS ?= whf_hitfind whf_top
 PORT_ODB_whf_hitfind ?= $(or $(call tree_odb,$(CHECK_HF_RESULTS)),$(CHECK_HF_RESULTS)/4_cts.odb)
-PORT_ODB_whf_top ?= $(or $(call tree_odb,$(CHECK_TOP_RESULTS)),$(CHECK_TOP_RESULTS)/4_cts.odb)
+PORT_ODB_whf_top ?= $(or $(wildcard $(CHECK_TOP_ECO)/6_final.odb),$(call tree_odb,$(CHECK_TOP_RESULTS)),$(CHECK_TOP_RESULTS)/4_cts.odb)
 PORT_SPEF_whf_hitfind ?= $(if $(findstring 6_final,$(PORT_ODB_whf_hitfind)),$(CHECKS)/spef/whf_hitfind_CORNER.spef)
 PORT_SPEF_whf_top ?= $(if $(findstring 6_final,$(PORT_ODB_whf_top)),$(CHECKS)/spef/whf_top_CORNER.spef)
 PORT_PARTITION_LIB ?= $(BUILD)/whf_hitfind/whf_hitfind_ROLE.lib

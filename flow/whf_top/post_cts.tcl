@@ -114,7 +114,7 @@ proc clock_cell {master x y input} {
     $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
-    [$cell findITerm X] connect [odb::dbNet_create $block $name]
+    [$cell findITerm X] connect [odb::dbNet_create $block ${name}_out]
     return $cell
 }
 
