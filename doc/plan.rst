@@ -177,7 +177,7 @@ level           area counted                               outline (about 2:1)
 ==============  =========================================  ======================
 
 The outlines are recomputed from the synthesized areas by the flow's
-floorplan script and fixed at RTL freeze.
+floorplan script and are fixed at RTL freeze (see below).
 
 From south to north the top holds:
 
@@ -266,6 +266,28 @@ readout engine (4,400 cells, 1,700 of them flops). The count is above the
 size check's bar of 1.5 times that figure. As placed, the two levels hold
 about 95,300 cells (4 x 14,651 plus 36,744) and 8 SRAMs, against the 77,000
 of the estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first took both levels to GDS. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and that reason goes in its commit message. The synthesized areas
+(after scan replacement) and the outlines that the floorplan script derives
+from them are:
+
+==============  ================  =========================  ======================  ===========  ==============
+level           cells             area counted               core (um)               utilization  die (um)
+==============  ================  =========================  ======================  ===========  ==============
+``whf_hitfind``  14,556            0.1326 mm2                 728.64 x 364.48          49.9%        736.92 x 375.36
+``whf_top``      30,427 own        0.3077 mm2 own, 2.632 mm2  3,575.12 x 1,789.76      45.9%        3,595.36 x 1,811.52
+                                   of SRAMs and partitions
+==============  ================  =========================  ======================  ===========  ==============
+
+The partition's die is 0.2766 mm2 and the top's 6.513 mm2. The top's own
+cells are 17% above the plan's ceiling comment of 26,000 and below the
+size check's bar of 39,000. The core is rounded up to whole sites and rows,
+so the utilization lies just under the planned 50% and 46%.
 
 Verification
 ------------
