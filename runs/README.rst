@@ -17,11 +17,19 @@ T1      whf_top      detailed place   -0.31      n/r       n/r        n/r       
 T2      whf_top      detailed place   +0.22      0         n/r        17,975    n/r    partitions flush south
 T3      whf_top      detailed place   +0.79      0         n/r        2,588     n/r    buffer band under partitions
 T4      whf_top      detailed place   +0.66      0         -0.88      0         n/r    83,928 inst., 47.9% of core
+P4      whf_hitfind  GDS, sign-off    +2.207     0         +0.093     0         0      146,554 um2 of cells
+T5      whf_top      GDS              -0.27      -1.07     -0.34      0         0      95,487 inst., 49.5% of core
+T6      whf_top      ECO, sign-off    -0.474     -2.986    +0.039     0         0      95,633 inst., 49.5% of core
 ======  ===========  ===============  =========  ========  ========  ========  =====  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
-All rows come from the flow at commit b612906 (``make place``, 8 threads);
-P1 and T4 are the configuration that is committed.
+Rows P1 to T4 come from the flow at commit b612906 (``make place``, 8
+threads). P4 and T6 are ``signoff run`` figures on the flow at commit
+7ad7d1e (hold at ff_n40C_1v95; T6's hold is the flat timing check's, on
+the same netlists and parasitics); T5 is the flow's own final report,
+whose hold figure is its worst over both corners. The DRC column counts
+the detailed router's violations. P4 also passed the kit's KLayout deck in
+``signoff``; T6's deck run is given in its record.
 
 Records
 -------
@@ -30,6 +38,12 @@ Records
   pedestal loop's slack (P1).
 - ``top_congestion.rst``: the top from 17,975 to 0 overflow (T1 to T4).
 - ``bench_mutants.rst``: the bench from 19 to 28 of 30 mutants caught.
+- ``partition_signoff.rst``: the partition to GDS and SIGNOFF PASS (P4).
+- ``top_route_eco.rst``: the top to GDS, its timing ECO and its first whole
+  sign-off run (T5, T6).
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
-cells coloured by module, drawn from the placed databases.
+cells coloured by module, drawn from the placed databases;
+``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T6), the metal
+layers of the GDS; ``whf_top_congestion.png``, the global router's
+congestion map of the top on its final placement (T5).
