@@ -411,18 +411,18 @@ ahead of the lookups, so that neither can starve.
 Where requests meet
 -------------------
 
-================================================  =================================================
-case                                              outcome
-================================================  =================================================
-two partitions' records for one bank in a cycle   one is written, round robin; the other waits in its input buffer
-lookup of a ring written in the same cycle        sees the write when it comes from a lower partition, else not
-lookup of a ring written after the lookup's write does not see it (pointer taken at the lookup's write)
-readout scan of a ring that is being written      entries written after the ring's scan began are not read; an overwritten entry ends the ring and sets its flag
-bank port 0: write, lookup and readout read       write first, then lookup, then readout (readout first after 8 cycles of waiting)
-bank port 1: lookup and readout read              lookup first, readout after 8 cycles of waiting
-level-1 accept and event-counter reset together   the counter reset acts first
-level-1 accept and bunch-counter reset together   the accept is converted with the marks before the reset
-bunch-counter reset and a configuration address   the address is discarded, the bunch-counter reset acts
-segment FIFO full                                 the new segment is dropped and flagged
-readout FIFO                                      never overflows: the scan waits for room
-================================================  =================================================
+===============================================  ==============================================================================================================
+case                                             outcome
+===============================================  ==============================================================================================================
+two partitions' records for one bank in a cycle  one is written, round robin; the other waits in its input buffer
+lookup of a ring written in the same cycle       sees the write when it comes from a lower partition, else not
+lookup against a later write to its ring         does not see it (pointer taken at the lookup's write)
+readout scan of a ring that is being written     entries written after the ring's scan began are not read; an overwritten entry ends the ring and sets its flag
+bank port 0: write, lookup and readout read      write first, then lookup, then readout (readout first after 8 cycles of waiting)
+bank port 1: lookup and readout read             lookup first, readout after 8 cycles of waiting
+level-1 accept and event-counter reset together  the counter reset acts first
+level-1 accept and bunch-counter reset together  the accept is converted with the marks before the reset
+bunch-counter reset and a configuration address  the address is discarded, the bunch-counter reset acts
+segment FIFO full                                the new segment is dropped and flagged
+readout FIFO                                     never overflows: the scan waits for room
+===============================================  ==============================================================================================================

@@ -136,12 +136,12 @@ setup and hold, and at the fast corner for hold. The margins are 0.40 ns of
 setup and 0.05 ns of hold uncertainty, and 5% on-chip variation on cells
 and nets (10% on the SRAMs, whose models are typical only).
 
-=======  ========  ==========  ============  ============
-mode     period    ``scan_en``  ``test_mode``  use
-=======  ========  ==========  ============  ============
-func     12.475 ns  0           0             operation
-shift    50 ns     1           1             scan shift at 20 MHz
-=======  ========  ==========  ============  ============
+=====  =========  ===========  =============  ====================
+mode   period     ``scan_en``  ``test_mode``  use
+=====  =========  ===========  =============  ====================
+func   12.475 ns  0            0              operation
+shift  50 ns      1            1              scan shift at 20 MHz
+=====  =========  ===========  =============  ====================
 
 ``rst_n`` is asserted asynchronously and released through
 ``whf_reset_sync``, two flops that ``test_mode`` bypasses. The released
@@ -169,12 +169,12 @@ partitions. With the estimates of the architecture (about 0.17 mm2 of
 partition cells, 0.13 mm2 of top cells, and 479.78 x 397.5 um for each
 SRAM) this gives:
 
-==============  =========================================  ======================
-level           area counted                               outline (about 2:1)
-==============  =========================================  ======================
-``whf_hitfind``  0.17 mm2 / 0.50 = 0.34 mm2                 840 x 420 um
-``whf_top``      8 x 0.1907 + 4 x 0.353 + 0.13 = 3.07 mm2   3.7 x 1.85 mm (45%)
-==============  =========================================  ======================
+===============  ========================================  ===================
+level            area counted                              outline (about 2:1)
+===============  ========================================  ===================
+``whf_hitfind``  0.17 mm2 / 0.50 = 0.34 mm2                840 x 420 um
+``whf_top``      8 x 0.1907 + 4 x 0.353 + 0.13 = 3.07 mm2  3.7 x 1.85 mm (45%)
+===============  ========================================  ===================
 
 The outlines are recomputed from the synthesized areas by the flow's
 floorplan script and are fixed at RTL freeze (see below).
@@ -244,13 +244,13 @@ the top's sample pins.
 Sizes
 -----
 
-==============  ==============  ==============
-level           cells (plan)    ceiling
-==============  ==============  ==============
-``whf_hitfind``  16,000 at 8      32,000
-``whf_top``      13,000 own       26,000
-placed          about 77,000     with 8 SRAMs
-==============  ==============  ==============
+===============  ============  ============
+level            cells (plan)  ceiling
+===============  ============  ============
+``whf_hitfind``  16,000 at 8   32,000
+``whf_top``      13,000 own    26,000
+placed           about 77,000  with 8 SRAMs
+===============  ============  ============
 
 ``WIRES`` is set, after the first synthesis, to the value in 6, 8 or 10
 that brings the partition nearest 16,000 cells. The first synthesis in the
@@ -270,24 +270,25 @@ of the estimate.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that first took both levels to GDS. From
-then on an RTL change needs a reason from a report, a review or a failing
-test, and that reason goes in its commit message. The synthesized areas
+The RTL is frozen as of commit 7ad7d1e, the first that took both levels
+to GDS. From then on an RTL change needs a reason from a report, a review
+or a failing test, and that reason goes in its commit message. The synthesized areas
 (after scan replacement) and the outlines that the floorplan script derives
 from them are:
 
-==============  ================  =========================  ======================  ===========  ==============
-level           cells             area counted               core (um)               utilization  die (um)
-==============  ================  =========================  ======================  ===========  ==============
-``whf_hitfind``  14,556            0.1326 mm2                 728.64 x 364.48          49.9%        736.92 x 375.36
-``whf_top``      30,427 own        0.3077 mm2 own, 2.632 mm2  3,575.12 x 1,789.76      45.9%        3,595.36 x 1,811.52
-                                   of SRAMs and partitions
-==============  ================  =========================  ======================  ===========  ==============
+===============  ==========  ==========================  ===================  ===========  ===================
+level            cells       area counted                core (um)            utilization  die (um)
+===============  ==========  ==========================  ===================  ===========  ===================
+``whf_hitfind``  14,556      0.1326 mm2                  728.64 x 364.48      49.9%        736.92 x 375.36
+``whf_top``      30,427 own  2.9397 mm2 (0.3077 own)     3,575.12 x 1,789.76  45.9%        3,595.36 x 1,811.52
+===============  ==========  ==========================  ===================  ===========  ===================
 
-The partition's die is 0.2766 mm2 and the top's 6.513 mm2. The top's own
-cells are 17% above the plan's ceiling comment of 26,000 and below the
-size check's bar of 39,000. The core is rounded up to whole sites and rows,
-so the utilization lies just under the planned 50% and 46%.
+The top's area counts its own cells, the eight SRAMs and the four
+partitions (2.632 mm2 of macros). The partition's die is 0.2766 mm2 and
+the top's 6.513 mm2. The top's own cells are 17% above the plan's ceiling
+comment of 26,000 and below the size check's bar of 39,000. The core is
+rounded up to whole sites and rows, so the utilization lies just under
+the planned 50% and 46%.
 
 Verification
 ------------

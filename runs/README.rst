@@ -7,29 +7,28 @@ ff_n40C_1v95, both before the clock tree unless the stage says otherwise.
 Overflow is the global-route probe's total. A record of each run that
 changed the design or the scripts follows the table.
 
-======  ===========  ===============  =========  ========  ========  ========  =====  ============================
-run     level        stage reached    WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area
-======  ===========  ===============  =========  ========  ========  ========  =====  ============================
-P1      whf_hitfind  synthesis        n/a        n/a       n/a        n/a       n/a    14,556 cells, 116,372 um2
-P2      whf_hitfind  detailed place   +3.39      0         +0.05      0         n/r    18,187 inst., 51.9% of core
-P3      whf_hitfind  clock tree       +2.42      0         +0.18      n/r       n/r    110 hold buffers added
-T1      whf_top      detailed place   -0.31      n/r       n/r        n/r       n/r    partition view before CTS
-T2      whf_top      detailed place   +0.22      0         n/r        17,975    n/r    partitions flush south
-T3      whf_top      detailed place   +0.79      0         n/r        2,588     n/r    buffer band under partitions
-T4      whf_top      detailed place   +0.66      0         -0.88      0         n/r    83,928 inst., 47.9% of core
-P4      whf_hitfind  GDS, sign-off    +2.207     0         +0.093     0         0      146,554 um2 of cells
-T5      whf_top      GDS              -0.27      -1.07     -0.34      0         0      95,487 inst., 49.5% of core
-T6      whf_top      ECO, sign-off    -0.474     -2.986    +0.039     0         0      95,633 inst., 49.5% of core
-======  ===========  ===============  =========  ========  ========  ========  =====  ============================
+===  ===========  ==============  ========  ========  =========  ========  ===  ============================
+run  level        stage reached   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area
+===  ===========  ==============  ========  ========  =========  ========  ===  ============================
+P1   whf_hitfind  synthesis       n/a       n/a       n/a        n/a       n/a  14,556 cells, 116,372 um2
+P2   whf_hitfind  detailed place  +3.39     0         +0.05      0         n/r  18,187 inst., 51.9% of core
+P3   whf_hitfind  clock tree      +2.42     0         +0.18      n/r       n/r  110 hold buffers added
+T1   whf_top      detailed place  -0.31     n/r       n/r        n/r       n/r  partition view before CTS
+T2   whf_top      detailed place  +0.22     0         n/r        17,975    n/r  partitions flush south
+T3   whf_top      detailed place  +0.79     0         n/r        2,588     n/r  buffer band under partitions
+T4   whf_top      detailed place  +0.66     0         -0.88      0         n/r  83,928 inst., 47.9% of core
+P4   whf_hitfind  GDS, sign-off   +2.207    0         +0.093     0         0    146,554 um2 of cells
+T5   whf_top      GDS             -0.27     -1.07     -0.34      0         0    95,487 inst., 49.5% of core
+T6   whf_top      ECO, sign-off   -0.474    -2.986    +0.039     0         0    95,633 inst., 49.5% of core
+===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
 Rows P1 to T4 come from the flow at commit b612906 (``make place``, 8
 threads). P4 and T6 are ``signoff run`` figures on the flow at commit
-7ad7d1e (hold at ff_n40C_1v95; T6's hold is the flat timing check's, on
-the same netlists and parasitics); T5 is the flow's own final report,
-whose hold figure is its worst over both corners. The DRC column counts
-the detailed router's violations. P4 also passed the kit's KLayout deck in
-``signoff``; T6's deck run is given in its record.
+7ad7d1e (hold at ff_n40C_1v95); T5 is the flow's own final report, whose
+hold figure is its worst over both corners. The DRC column counts the
+detailed router's violations. P4 and T6 also passed the kit's KLayout deck
+in ``signoff``.
 
 Records
 -------

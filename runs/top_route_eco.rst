@@ -36,7 +36,39 @@ router violations      0               0
 =====================  ==============  ==============
 
 The sign-off run on T6 (``signoff run signoff/whf_top.toml``) is the first
-whole run of the top. TOP_SIGNOFF_SUMMARY
+whole run of the top. It passed 27 checks, among them
+LVS, the kit's KLayout deck (42 minutes), antennas, routing, IR drop,
+power, equivalence, gate-level simulation, mutants and coverage, and
+failed four:
+
+::
+
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/ss_100C_1v60: -0.47439 ns (at least 0), ... read_ptr[0]$_DFFE_PN0P_/Q
+            to u_crossbar/gen_partition[2].u_input_buffer/gen_entry[3].u_gate/u_gate/GATE;
+            22 of 15151 endpoints miss, by 2.986 ns in all
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/tt_025C_1v80: 573.95 ps (at most 150), u_readout/u_convert/number_1[4]$_DFF_P_/CLK
+    FAIL  electrical   7 of 19 items passed
+    ERROR record       runs/signoff.csv has no row for whf_top
+
+=======================  ===============  ===============  ===============
+figure                   ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+=======================  ===============  ===============  ===============
+setup, func              -0.474 ns        +3.073 ns        +4.127 ns
+hold, func               +0.291 ns        +0.115 ns        +0.039 ns
+setup, shift             +14.266 ns       +19.145 ns       +21.227 ns
+hold, shift              +0.291 ns        +0.115 ns        +0.039 ns
+port skew, func          0.354 ns         0.187 ns         0.131 ns
+=======================  ===============  ===============  ===============
+
+The static IR drop is 0.31% on either rail (limit 2%), fed at the 142 and
+144 met5 points where the chip grid meets the top, and the power on the
+workload is 140.4 mW at the typical corner, with each partition counted
+at its own 14.0 mW and the SRAMs at the 5 mW a bank of the limits (an
+estimate). Flat timing (``make -f scripts/checks.mk flat-timing``) on the
+sign-off netlists and parasitics of both levels gives the same -0.474 ns
+in ``func`` at ss and +0.039 ns of hold at ff.
 
 The setup miss is a clock-gating check. The tree builder drives every
 clock gate from a branch near the root (about 2.75 ns at ss) and delays the
