@@ -161,7 +161,8 @@ do-eco-top:
 # sign-off runs (the partition first, since the top's levels check reads its
 # verdict) and the project's own checks. A failed step does not stop the
 # others; the closing line counts them.
-SIGNOFF_STEPS = signoff-hitfind signoff-top flat-timing bank-paths xcheck scan-shift port-skew utilization
+SIGNOFF_STEPS = signoff-hitfind signoff-top flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
+    utilization bank-latency
 .PHONY: signoff signoff-hitfind signoff-top
 signoff:
 	@passed=0; failed=0; \

@@ -80,9 +80,10 @@ FLAT_INPUTS = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(CHE
     FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_PARTITION_SPEF=$(CHECK_HITFIND_SPEF) \
     FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_STAGE="$(CHECK_STAGE)" CHECK_JOBS=$(CHECK_THREADS)
 
-.PHONY: checks flat-timing bank-paths port-skew utilization xcheck scan-shift bank-latency checks-bad-inputs
+.PHONY: checks flat-timing bank-paths port-skew utilization xcheck xcheck-netlist scan-shift bank-latency \
+    checks-bad-inputs
 
-checks: utilization xcheck bank-latency flat-timing bank-paths port-skew scan-shift
+checks: utilization xcheck xcheck-netlist bank-latency flat-timing bank-paths port-skew scan-shift
 
 # Setup and hold of both levels flat, both modes, both corners:
 # build/checks/flat_timing.rpt
@@ -118,6 +119,10 @@ utilization:
 XCHECK_NETLIST ?=
 xcheck:
 	XCHECK_NETLIST="$(XCHECK_NETLIST)" XCHECK_OUT=$(CHECKS)/xcheck tests/xcheck/run.sh
+
+# The same on the final netlists of both levels
+xcheck-netlist:
+	XCHECK_NETLIST="$(FINAL_TOP) $(FINAL_HITFIND)" XCHECK_OUT=$(CHECKS)/xcheck_netlist tests/xcheck/run.sh
 
 # Scan shift through every chain of a netlist of both levels
 SCAN_NETLIST ?= $(CHECK_TOP_NETLIST) $(CHECK_HITFIND_NETLIST)
