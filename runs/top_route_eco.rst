@@ -89,5 +89,21 @@ to the four partitions, and the antenna diodes on it add to its load. The
 capacitance misses are on SRAM ``dout0`` pins that drive long wires to the
 hub (33.3 fF against 27.6 fF).
 
-Not run in this record: the top's sign-off after these three fixes, which
-is the next run.
+The project's own checks ran on the sign-off netlists and parasitics of
+P4 and T6 (``make -f scripts/checks.mk checks``):
+
+=================  =======  ====================================================
+check              verdict  figure
+=================  =======  ====================================================
+flat-timing        FAIL     func ss setup -0.474 ns, TNS -3.185 ns; hold ff +0.039 ns
+bank-paths         PASS     every bank's write and read paths met at ss
+port-skew          PASS     both levels
+utilization        PASS     49.9% partition, 45.9% top at the floorplan
+xcheck             PASS     827 cycles on the RTL and on both final netlists
+bank-latency       PASS     4 cycles on all eight banks, at most 17 cycles pins to ring
+scan-shift         PASS     8 chains of 2,177 or 2,178 flops, 17,422 scan flops all on a chain
+=================  =======  ====================================================
+
+The scan shift simulation took 34 minutes in Icarus. Not run in this
+record: the top's sign-off after the three fixes above, which is the next
+run.
