@@ -104,6 +104,9 @@ bank-latency       PASS     4 cycles on all eight banks, at most 17 cycles pins 
 scan-shift         PASS     8 chains of 2,177 or 2,178 flops, 17,422 scan flops all on a chain
 =================  =======  ====================================================
 
-The scan shift simulation took 34 minutes in Icarus. Not run in this
+A second whole run with ``--record`` on the same database wrote the top's
+figures to ``runs/signoff.csv`` (slack, clocks and electrical open, record
+failing only on its pending row, now removed). The scan shift simulation
+took 34 minutes in Icarus. Not run in this
 record: the top's sign-off after the three fixes above, which is the next
 run.
