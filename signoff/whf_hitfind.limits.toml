@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0                   # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.40]
+
+# Outline fixed at RTL freeze: 50% utilization gives a die of 736.92 x 375.36 um (276,610 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 276700

@@ -75,3 +75,8 @@ min = 32
 [[goal]]
 figure = "bench_segment_latency"
 max = 28
+
+# Outline fixed at RTL freeze: 46% utilization gives a die of 3,595.36 x 1,811.52 um (6,513,066 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 6514000
