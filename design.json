@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=nocontention", "+test=workload", "+test=pileup", "+test=pedestal", "+test=times",
-                 "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset"],
+                 "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset",
+                 "+test=testmode"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

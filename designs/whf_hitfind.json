@@ -38,7 +38,8 @@
     "seconds": 40,
     "instance": "dut.u_hitfind_0",
     "plusargs": ["+test=nocontention", "+test=workload", "+test=pileup", "+test=pedestal", "+test=times",
-                 "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset"],
+                 "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset",
+                 "+test=testmode"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

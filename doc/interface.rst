@@ -88,6 +88,13 @@ and its compare), and is never a rising threshold crossing. A fast-command
 word or a level-1 accept is taken from cycle 0 on. ``seg_valid`` and
 ``ro_valid`` stay low until the logic produces a word.
 
+With ``test_mode`` high, ``rst_n`` reaches every register directly,
+without either synchronizer, so the reset ends when ``rst_n`` rises and
+cycle 0 is the cycle in which it rises. With ``scan_en`` low the design
+then works as in ``func``, except that which samples around the release
+can open a hit is not specified. ``test_mode`` changes only while ``rst_n``
+is low.
+
 Hit finding
 -----------
 

@@ -1,11 +1,11 @@
 """Stimulus steps of the whf_top case files (tests/cases/NAME.stim)."""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 WIRE_COUNT = 32
 SAMPLE_BITS = 10
 STEP_DIGITS = 92
-MAX_REPEAT = (1 << 16) - 1
+MAX_REPEAT = (1 << 15) - 1
 
 
 @dataclass(frozen=True)
@@ -17,6 +17,7 @@ class Step:
     l1a_time: int = 0
     ro_ready: int = 1
     rst_n: int = 1
+    test_mode: int = 0
     repeat: int = 0
 
     @property
@@ -27,7 +28,7 @@ class Step:
         return (self.samples == other.samples and self.fcmd_valid == other.fcmd_valid
                 and self.fcmd_data == other.fcmd_data and self.l1a_valid == other.l1a_valid
                 and self.l1a_time == other.l1a_time and self.ro_ready == other.ro_ready
-                and self.rst_n == other.rst_n)
+                and self.rst_n == other.rst_n and self.test_mode == other.test_mode)
 
 
 def pack(step):
@@ -45,6 +46,7 @@ def pack(step):
     if not 0 <= step.repeat <= MAX_REPEAT:
         raise ValueError(f"repeat {step.repeat} out of range")
     value |= step.repeat << 352
+    value |= (step.test_mode & 1) << 367
     return f"{value:0{STEP_DIGITS}x}"
 
 
@@ -61,7 +63,8 @@ def unpack(line):
                 l1a_valid=(value >> 349) & 1,
                 ro_ready=(value >> 350) & 1,
                 rst_n=(value >> 351) & 1,
-                repeat=(value >> 352) & 0xFFFF)
+                repeat=(value >> 352) & MAX_REPEAT,
+                test_mode=(value >> 367) & 1)
 
 
 def read_steps(path):
@@ -74,9 +77,7 @@ def compress(cycles):
     steps = []
     for step in cycles:
         if steps and steps[-1].same_inputs(step) and steps[-1].repeat + step.cycles <= MAX_REPEAT:
-            last = steps[-1]
-            steps[-1] = Step(last.samples, last.fcmd_valid, last.fcmd_data, last.l1a_valid,
-                             last.l1a_time, last.ro_ready, last.rst_n, last.repeat + step.cycles)
+            steps[-1] = replace(steps[-1], repeat=steps[-1].repeat + step.cycles)
         else:
             steps.append(step)
     return steps

@@ -1,9 +1,10 @@
 """Unit tests of the reference model, with expectations worked out by hand."""
 
 import unittest
+from dataclasses import replace
 
 from hitfinder import Channel, Record, WireSettings
-from stimulus import Step, compress, pack, unpack
+from stimulus import MAX_REPEAT, Step, compress, pack, unpack
 from whf_model import (EpochState, ModelError, Options, Registers, Timeline, decode_commands,
                        route_records, simulate)
 
@@ -53,7 +54,7 @@ def stimulus(length, pulses=(), commands=(), accepts=(), ready_low=(), baseline=
             first += 1
             step = Step(samples=(baseline,) * 32, ro_ready=ready, rst_n=step.rst_n)
         while first < last:
-            count = min(last - first, 65536)
+            count = min(last - first, MAX_REPEAT + 1)
             steps.append(Step(step.samples, ro_ready=step.ro_ready, rst_n=step.rst_n,
                               repeat=count - 1))
             first += count
@@ -294,18 +295,44 @@ class SweepTest(unittest.TestCase):
 class StimulusTest(unittest.TestCase):
     def test_round_trip(self):
         step = Step(samples=tuple(range(0, 1024, 32)), fcmd_valid=1, fcmd_data=0xABCD,
-                    l1a_valid=1, l1a_time=0x123, ro_ready=0, rst_n=1, repeat=65535)
+                    l1a_valid=1, l1a_time=0x123, ro_ready=0, rst_n=1, test_mode=1, repeat=32767)
         text = pack(step)
         self.assertEqual(len(text), 92)
         self.assertEqual(unpack(text), step)
-        self.assertEqual(int(text, 16) >> 352, 65535)
+        self.assertEqual(int(text, 16) >> 352, 0xFFFF)
         self.assertEqual((int(text, 16) >> 10) & 0x3FF, 32)
+        with self.assertRaises(ValueError):
+            pack(Step(samples=step.samples, repeat=32768))
 
     def test_timeline(self):
         steps = stimulus(100) + stimulus(50)
         timeline = Timeline(steps)
         self.assertEqual([(epoch.origin, epoch.end) for epoch in timeline.epochs],
                          [(ORIGIN, ORIGIN + 100), (2 * ORIGIN + 100, 2 * ORIGIN + 150)])
+
+    def test_timeline_test_mode(self):
+        # Cycle 0 is the cycle in which rst_n rises, and test_mode moves only in reset
+        steps = [replace(step, test_mode=1) for step in stimulus(100)] + stimulus(50)
+        timeline = Timeline(steps)
+        self.assertEqual([(epoch.origin, epoch.end) for epoch in timeline.epochs],
+                         [(RESET, ORIGIN + 100), (2 * ORIGIN + 100, 2 * ORIGIN + 150)])
+        with self.assertRaises(ModelError):
+            Timeline(stimulus(100) + [replace(step, test_mode=1) for step in stimulus(50)][1:])
+        pulse = stimulus(100, pulses=[(3, -2, CLEAN)])
+        with self.assertRaises(ModelError):
+            Timeline([replace(step, test_mode=1) for step in pulse])
+
+    def test_test_mode_times(self):
+        # The same bench cycles count from a cycle 0 two cycles earlier, so every time is 2 more
+        steps = stimulus(1500, pulses=[(3, 200, CLEAN), (4, 203, CLEAN)], accepts=[(400, 256)])
+        prediction = simulate([replace(step, test_mode=1) for step in steps])
+        self.assertEqual(words(prediction), [
+            header(256, 0),
+            record(3, 202, CLEAN_CHARGE),
+            record(4, 205, CLEAN_CHARGE),
+            trailer(2, 0)])
+        segment = (4 << 26) | (205 << 14) | (1 << 13) | (3 << 6)
+        self.assertEqual(prediction.segments, [(0, segment)])
 
 
 if __name__ == "__main__":

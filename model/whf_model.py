@@ -87,23 +87,31 @@ class Timeline:
             bench += step.cycles
         self.total = bench
 
-        # Resets and epochs
+        # Resets and epochs. With test_mode high rst_n bypasses the synchronizers, so cycle 0
+        # is the cycle in which rst_n rises instead of two cycles later.
         releases = []
         asserts = []
         low = True
+        previous = None
         for start, step in zip(self.starts, steps):
+            if previous is not None and step.test_mode != previous.test_mode and step.rst_n:
+                raise ModelError(f"test_mode changes with rst_n high in bench cycle {start}")
+            previous = step
             if step.rst_n and low:
-                releases.append(start)
+                releases.append((start, step.test_mode))
                 low = False
             elif not step.rst_n and not low:
                 asserts.append(start)
                 low = True
         self.asserts = asserts
         self.epochs = []
-        for index, release in enumerate(releases):
+        for index, (release, test_mode) in enumerate(releases):
             later = [a for a in asserts if a > release]
             end = later[0] if later else self.total
-            self.epochs.append(Epoch(index, release + 2, end))
+            origin = release if test_mode else release + 2
+            self.epochs.append(Epoch(index, origin, end))
+            if test_mode:
+                self.check_steady(release - 4, release + 4)
 
         # Fast commands and accepts
         for start, step in zip(self.starts, steps):
@@ -118,6 +126,17 @@ class Timeline:
                     epoch.commands.append((cycle, step.fcmd_data))
                 if step.l1a_valid:
                     epoch.accepts.append((cycle, step.l1a_time))
+
+    def check_steady(self, first, last):
+        """The specification leaves open which samples around a release in test mode reach
+        the hit finders, so they must not change there."""
+        seen = set()
+        for start, step in zip(self.starts, self.steps):
+            if start < last and start + step.cycles > first:
+                seen.add(step.samples)
+        if len(seen) > 1:
+            raise ModelError(f"samples change in bench cycles {first} to {last - 1}, "
+                             f"around a release in test mode")
 
     def epoch_at(self, bench):
         """The epoch whose cycle 0 or later contains this bench cycle, else None."""

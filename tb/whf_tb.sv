@@ -14,6 +14,7 @@ module whf_tb;
   // DUT ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic [319:0] sample_data = '0;
   logic fcmd_valid = 1'b0;
   logic [15:0] fcmd_data = '0;
@@ -29,7 +30,7 @@ module whf_tb;
   whf_top dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out),
@@ -60,6 +61,7 @@ module whf_tb;
   int errors = 0;
   longint bench_cycle = 0;
   longint release_cycle = -1;
+  int release_delay = 2;
   longint spec_cycle = 0;
   bit finished = 1'b0;
 
@@ -439,8 +441,12 @@ module whf_tb;
     l1a_time = step[348:337];
     l1a_valid = step[349];
     ro_ready = step[350];
-    if (step[351] && !rst_n)
+    test_mode = step[367];
+    // test_mode bypasses both reset synchronizers, so cycle 0 follows the release at once
+    if (step[351] && !rst_n) begin
       release_cycle = bench_cycle;
+      release_delay = step[367] ? 0 : 2;
+    end
     rst_n = step[351];
   endfunction
 
@@ -449,7 +455,7 @@ module whf_tb;
     bench_cycle++;
     #(period_ns / 8.0);
     apply(step);
-    spec_cycle = bench_cycle - release_cycle - 2;
+    spec_cycle = bench_cycle - release_cycle - release_delay;
     #(period_ns * 5.0 / 8.0);
     observe();
   endtask
@@ -541,17 +547,18 @@ module whf_tb;
           records_expected++;
       total_cycles = longint'(DRAIN_CYCLES);
       for (int step = 0; step < stim_count; step++)
-        total_cycles += longint'(stim[step][367:352]) + 1;
+        total_cycles += longint'(stim[step][366:352]) + 1;
       $display("whf_tb: test %s, %0d steps, %0d cycles, %0d readout words, %0d segment slots, period %0.3f ns",
                test_name, stim_count, total_cycles, ro_count, slot_count, period_ns);
 
       // rst_n falls in bench cycle 0 instead of starting low, so that the asynchronous reset
       // sees an edge and clears a random start state before the first clock edge.
       #(period_ns / 8.0);
+      test_mode = stim[0][367];
       rst_n = 1'b0;
 
       for (int step = 0; step < stim_count; step++)
-        for (int count = 0; count <= int'(stim[step][367:352]); count++)
+        for (int count = 0; count <= int'(stim[step][366:352]); count++)
           run_cycle(stim[step]);
       for (int count = 0; count < DRAIN_CYCLES; count++)
         run_cycle(stim[stim_count - 1]);

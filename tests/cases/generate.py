@@ -28,6 +28,12 @@ NARROW = (150, 260, 140, 60, 20, 5)
 SPEC_TAIL = (60, 140, 120, 90, 70, 71, 50, 35, 25, 15)
 
 
+def release_delay(test_mode):
+    """Cycles from the release of rst_n to cycle 0. test_mode bypasses both reset
+    synchronizers."""
+    return 0 if test_mode else 2
+
+
 def add(*shapes, offsets):
     """Sum of shapes, each starting at its offset."""
     length = max(offset + len(shape) for shape, offset in zip(shapes, offsets))
@@ -39,14 +45,14 @@ def add(*shapes, offsets):
 
 
 class Case:
-    def __init__(self, name, summary, slack=2, stall=0):
+    def __init__(self, name, summary, slack=2, stall=0, test_mode=0):
         self.name = name
         self.summary = summary
         self.notes = []
         self.slack = slack
         self.stall = stall
-        self.origin = RESET_CYCLES + 2
-        self.resets = [(0, RESET_CYCLES)]
+        self.origin = RESET_CYCLES + release_delay(test_mode)
+        self.resets = [(0, RESET_CYCLES, test_mode)]
         self.baselines = {wire: [(0, 100)] for wire in range(WIRE_COUNT)}
         self.noise = {}
         self.pulses = []
@@ -97,17 +103,18 @@ class Case:
         span = (self.at(first), self.at(last))
         (self.ready_low if pattern == "low" else self.ready_toggle).append(span)
 
-    def reset(self, cycle, length):
+    def reset(self, cycle, length, test_mode=0):
+        """test_mode takes its new level in the first cycle of the reset."""
         bench = self.at(cycle)
-        self.resets.append((bench, length))
-        self.origin = bench + length + 2
+        self.resets.append((bench, length, test_mode))
+        self.origin = bench + length + release_delay(test_mode)
         self.last = max(self.last, bench + length)
 
     # Rendering
 
     def render(self, total):
         changes = set()
-        for bench, length in self.resets:
+        for bench, length, _ in self.resets:
             changes.update((bench, bench + length))
         for history in self.baselines.values():
             changes.update(bench for bench, _ in history)
@@ -128,9 +135,12 @@ class Case:
                 cycles.append(previous)
                 continue
             rst_n = 1
-            for start, length in self.resets:
+            test_mode = 0
+            for start, length, mode in self.resets:
                 if start <= bench < start + length:
                     rst_n = 0
+                if start <= bench:
+                    test_mode = mode
             samples = []
             for wire in range(WIRE_COUNT):
                 value = 0
@@ -155,7 +165,7 @@ class Case:
             previous = Step(samples=samples,
                             fcmd_valid=int(command is not None), fcmd_data=command or 0,
                             l1a_valid=int(stamp is not None), l1a_time=stamp or 0,
-                            ro_ready=ready, rst_n=rst_n)
+                            ro_ready=ready, rst_n=rst_n, test_mode=test_mode)
             cycles.append(previous)
         return compress(cycles)
 
@@ -992,7 +1002,37 @@ def conflict():
     return case
 
 
-CASES = [nocontention, workload, pileup, pedestal, times, quiet, config, readout, reset, conflict]
+def testmode():
+    case = Case("testmode", "test_mode held high through a reset, without scan shifting",
+                test_mode=1)
+    case.note("test_mode high from the start and through the first reset, so rst_n acts on every "
+              "register directly and cycle 0 is the cycle in which rst_n rises, two cycles "
+              "earlier than in func")
+    case.note("readout offset and width 128, written in cycles 20 and 22")
+    case.note("wire w fires in cycle 100 + 3 w, so every wire but 0 makes a segment with a left "
+              "match 3 cycles back, and one accept reads all 32 records back: their times and "
+              "the segment times count from the earlier cycle 0")
+    case.note("a reset with test_mode low repeats the pattern in func, and a third reset with "
+              "test_mode high again repeats it in test mode")
+    case.note("the samples stay on the baseline from well before each release to well after it")
+
+    def epoch():
+        case.write(20, 0x051, 128)
+        case.write(22, 0x052, 128)
+        for wire in range(WIRE_COUNT):
+            case.pulse(wire, 100 + 3 * wire)
+        read_back(case, 96, 196, 128)
+
+    epoch()
+    case.reset(1200, RESET_CYCLES, test_mode=0)
+    epoch()
+    case.reset(1200, RESET_CYCLES, test_mode=1)
+    epoch()
+    return case
+
+
+CASES = [nocontention, workload, pileup, pedestal, times, quiet, config, readout, reset, conflict,
+         testmode]
 
 
 def main():

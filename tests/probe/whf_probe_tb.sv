@@ -36,7 +36,7 @@ wire [7:0] scan_out;
 whf_top dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(step[367]),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out),
@@ -174,7 +174,7 @@ initial begin
     step = steps[0];
     for (step_index = 0; step_index < step_count; step_index = step_index + 1) begin
         step = steps[step_index];
-        repeat_left = step[367:352];
+        repeat_left = step[366:352];
         while (repeat_left >= 0) begin
             @(posedge clk);
             cycle = cycle + 1;
