@@ -58,7 +58,7 @@ kit:
 # Partition
 synth-hitfind:
 	$(STAGE) $(HF)/synth.sha256 $(HF_RESULTS)/1_synth.odb \
-	    $(HITFIND_RTL) designs/whf_hitfind.json constraints/whf_hitfind.sdc flow/whf_hitfind/flow.sdc \
+	    $(HITFIND_RTL) constraints/whf_hitfind.sdc flow/whf_hitfind/flow.sdc \
 	    flow/scan_replace.tcl $(HF_FLOW) -- \
 	    $(MAKE) --no-print-directory do-synth-hitfind
 
@@ -108,7 +108,7 @@ abstract-hitfind: $(VIEWS_AFTER)-hitfind
 # Top
 synth-top: kit abstract-hitfind
 	$(STAGE) $(TOP)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
-	    $(TOP_RTL) design.json constraints/whf_top.sdc flow/whf_top/flow.sdc flow/scan_replace.tcl \
+	    $(TOP_RTL) constraints/whf_top.sdc flow/whf_top/flow.sdc flow/scan_replace.tcl \
 	    $(KIT)/kit.sha256 $(HF)/abstract.sha256 $(TOP_FLOW) -- \
 	    $(MAKE) --no-print-directory do-synth-top
 
@@ -120,7 +120,8 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(STAGE) $(TOP)/place.sha256 $(TOP_RESULTS)/3_place.odb \
-	    $(TOP)/floorplan.sha256 $(PLACE_FLOW) flow/scan_stitch.tcl flow/whf_top/layers.tcl $(TOP_FLOW) -- \
+	    $(TOP)/floorplan.sha256 $(PLACE_FLOW) flow/scan_stitch.tcl flow/whf_top/layers.tcl flow/whf_top/pre_resize.tcl \
+	    flow/whf_top/post_resize.tcl $(TOP_FLOW) -- \
 	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	        do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -161,8 +162,8 @@ do-eco-top:
 # sign-off runs (the partition first, since the top's levels check reads its
 # verdict) and the project's own checks. A failed step does not stop the
 # others; the closing line counts them.
-SIGNOFF_STEPS = signoff-hitfind signoff-top flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
-    utilization bank-latency
+SIGNOFF_STEPS = signoff-hitfind signoff-top handoff-check handoff-bad-input flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
+    utilization bank-latency clock-latency
 .PHONY: signoff signoff-hitfind signoff-top
 signoff:
 	@passed=0; failed=0; \
@@ -179,6 +180,24 @@ signoff-hitfind: final-hitfind
 
 signoff-top: eco-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES)
+
+# Clock insertion delay and skew of the top's sink groups on the sign-off
+# parasitics, one session a corner: build/checks/clock_latency_<corner>.txt
+LATENCY_CORNERS = ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
+.PHONY: clock-latency
+clock-latency:
+	@mkdir -p $(BUILD)/checks
+	@for pair in $(LATENCY_CORNERS); do \
+	    corner=$${pair%%:*}; view=$${pair#*:}; \
+	    LATENCY_ODB=$(BUILD)/signoff/whf_top/layout/final.odb \
+	    LATENCY_SPEF=$(BUILD)/signoff/whf_top/parasitics/$$corner.spef \
+	    LATENCY_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	        $(KIT)/$(SRAM).lib $(HF)/whf_hitfind_$$view.lib" \
+	    LATENCY_SDC=constraints/whf_top.sdc LATENCY_CORNER=$$corner LATENCY_OUT=$(BUILD)/checks/clock_latency_$$corner.txt \
+	    $(OPENROAD) -exit -no_init -threads 4 scripts/clock_latency.tcl > $(BUILD)/checks/clock_latency_$$corner.log 2>&1 \
+	        || { tail -n 3 $(BUILD)/checks/clock_latency_$$corner.log; exit 1; }; \
+	    cat $(BUILD)/checks/clock_latency_$$corner.txt; \
+	done
 
 # Steps behind the stages
 #
@@ -316,23 +335,51 @@ probe:
 # Project checks that signoff does not make
 -include scripts/checks.mk
 
+# Hand-off views for chip integration
+-include scripts/handoff.mk
+
+# The hand-off check on its bad input (a partition budget 0.1 ns off)
+.PHONY: handoff-bad-input
+handoff-bad-input: handoff
+	@mkdir -p $(BUILD)/checks/bad
+	@if tests/cases/handoff_bad_budget.sh $(BUILD)/checks/bad > $(BUILD)/checks/bad/handoff.log 2>&1; then \
+	    echo "HANDOFF BAD INPUT FAIL: the check passed on its bad input"; exit 1; fi
+	@grep -q "HANDOFF CHECK FAIL" $(BUILD)/checks/bad/handoff.log \
+	    || { echo "HANDOFF BAD INPUT FAIL: no verdict (see $(BUILD)/checks/bad/handoff.log)"; exit 1; }
+	@echo "HANDOFF BAD INPUT PASS: the check fails on its bad input"
+
 # CI: function sign-off of both levels, the partition flow through global
-# placement, the early constraint checks and the floorplan script. The
+# placement, the early constraint checks and the floorplan script. CI builds
+# in a folder of its own, with the partition's views taken from placement,
+# so that it stops at the top's placement. The function checks and the flow
+# run side by side in two lanes, each step's output in build/ci/logs; the
 # closing line counts the steps.
-# CI builds in a folder of its own, with the partition's views taken from
-# placement, so that it stops at the top's placement.
-CI_STEPS = model-test cases-check ci-signoff-top ci-signoff-hitfind probe xcheck checks-bad-inputs ci-flow early \
-    check-floorplan
-.PHONY: ci ci-signoff-top ci-signoff-hitfind
+CI_FUNCTION = model-test cases-check ci-signoff-top ci-signoff-hitfind probe xcheck checks-bad-inputs
+CI_FLOW = ci-flow early check-floorplan
+CI_LOGS = $(BUILD)/ci/logs
+.PHONY: ci ci-lane ci-signoff-top ci-signoff-hitfind
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step BUILD=$(BUILD)/ci VIEWS_STAGE=3_place; then passed=$$((passed + 1)); \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FLOW)" NUM_CORES=$(NUM_CORES) & flow=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION)"; \
+	wait $$flow; \
+	passed=0; failed=0; \
+	for step in $(CI_FUNCTION) $(CI_FLOW); do \
+	    echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI STEP FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane:
+	@for step in $(CI_LANE); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step BUILD=$(BUILD)/ci VIEWS_STAGE=3_place > $(CI_LOGS)/$$step.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/$$step.status; \
+	    echo "$$step: exit $$(cat $(CI_LOGS)/$$step.status) after $$(( $$(date +%s) - start )) s"; \
+	done
 
 ci-signoff-top:
 	signoff run signoff/whf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/whf_top.ci

@@ -35,7 +35,21 @@ export MAX_ROUTING_LAYER = met5
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree: the SRAM clock pins join the register tree after it is built
+# Resize: repair_design buffers test_mode with its case analysis lifted,
+# and keeps loads 25% under each pin's limit (the SRAM read data pins'
+# 27.6 fF limit was broken by 20% once routed)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/whf_top/pre_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/whf_top/post_resize.tcl
+export CAP_MARGIN = 25
+
+# Clock tree: the SRAM and partition clock pins join the tree after it is
+# built (flow/whf_top/post_cts.tcl), and gates with many registers are
+# cloned first (flow/whf_top/pre_cts.tcl). The tree builder puts the clock
+# gates on a tree of their own, ahead of the registers by the gate and the
+# tree behind it. Its default clusters of 4 gates up to 1,474 um across
+# spread the gates' clocks from 2.2 to 5.4 ns; clusters of up to 10 gates
+# within 150 um keep them together.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 150
 export PRE_CTS_TCL = $(FLOW_DIR)/whf_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/whf_top/post_cts.tcl
 

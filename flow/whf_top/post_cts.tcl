@@ -1,16 +1,19 @@
 # Macro clock pins back on the built tree, then the stock repair
 #
-# Each SRAM clock pin joins the leaf net of the nearest register that the
-# tree clocks without a gate, so that the SRAM sees the registers' latency.
-# The partitions' clk pins get a tree of their own, delayed so that their
-# flops (the views' clock tree path behind the pin) meet the top's registers.
+# Each SRAM clock pin gets a clock buffer of its own beside the pin, driven
+# from the net that feeds the leaf buffer of the nearest ungated registers,
+# so that the pin lands at their latency without loading their leaf net.
+# The partitions' clk pins get a tree of their own from the clock port,
+# as short as it can be.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set root [[$block findBTerm clk] getNet]
+set port_net [[$block findBTerm clk] getNet]
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
 
 # Nets reached from the root through tree buffers only
-set ::ungated_nets [dict create [$root getName] 1]
+set ::ungated_nets [dict create [$port_net getName] 1]
 proc ungated_net {net} {
     set name [$net getName]
     if {[dict exists $::ungated_nets $name]} {
@@ -35,7 +38,36 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAMs
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set ::clock_cells 0
+proc clock_cell {prefix x y input} {
+    set block [ord::get_db_block]
+    set master $::clock_buffer
+    set name ${prefix}_$::clock_cells
+    incr ::clock_cells
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect [odb::dbNet_create $block ${name}_out]
+    [[$cell findITerm X] getNet] setSigType CLOCK
+    return $cell
+}
+set ::clock_buffer $buffer
+
+proc output_net {cell} {
+    return [[$cell findITerm X] getNet]
+}
+
+# SRAM clock pins
 set leaves {}
 foreach inst [$block getInsts] {
     if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} continue
@@ -65,9 +97,24 @@ foreach pin $::macro_clock_pins {
             set best $net
         }
     }
-    $iterm connect $best
-    puts [format "post_cts.tcl: %s/%s on %s, %.1f um away" [$inst getName] $name [$best getName] \
-        [expr {$distance / double($dbu)}]]
+    set leaf_buffer [driver_of $best]
+    if {$leaf_buffer eq "" || [set feed [[$leaf_buffer findITerm A] getNet]] eq "NULL"} {
+        error "post_cts.tcl: no leaf buffer drives [$best getName]"
+    }
+
+    # Beside the pin, outside the macro and its halo
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $halo}] }
+        1 { set x [expr {[$box xMax] + $halo}] }
+        2 { set y [expr {[$box yMin] - $halo}] }
+        3 { set y [expr {[$box yMax] + $halo}] }
+    }
+    set cell [clock_cell sram_clock $x $y $feed]
+    $iterm connect [output_net $cell]
+    puts [format "post_cts.tcl: %s/%s on %s beside it, fed from %s (leaf %s, %.1f um away)" \
+        [$inst getName] $name [$cell getName] [$feed getName] [$best getName] [expr {$distance / double($dbu)}]]
 }
 
 # Partitions: their insertion delay is the mean of the slow view's clock
@@ -75,106 +122,104 @@ foreach pin $::macro_clock_pins {
 set view [lsearch -inline $::env(SLOW_LIB_FILES) *whf_hitfind_slow.lib]
 set text [read [set channel [open $view]]]
 close $channel
-if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early]
-    || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
+set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+if {![regexp [string map {SIDE min} $pattern] $text -> early]
+    || ![regexp [string map {SIDE max} $pattern] $text -> late]} {
     error "post_cts.tcl: no clock tree path in $view"
 }
 set insertion [expr {($early + $late) / 2.0}]
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set total 0.0
-set count 0
-foreach pin [sta::all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    set total [expr {$total + $arrival}]
-    incr count
-}
-set registers [expr {$total / $count}]
-set target [expr {$registers - $insertion}]
-puts [format "post_cts.tcl: registers at %.3f ns, partition insertion %.3f ns, clk pins wanted at %.3f ns" \
-    $registers $insertion $target]
-
-# Partitions: a trunk of repeaters from the clock port down the middle bank
-# channel to the south band, a branch from its end to each partition, and
-# delay buffers at the head of each branch until the partition's flops land
-# on the top's registers. A clkbuf_16 adds about 0.25 ns at ss and 600 um
-# of wire very little, so the repeaters stand 600 um apart.
-set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set step [expr {600 * $dbu}]
+# Partition tree: down the middle bank channel from the clock port to the
+# band above the partitions, then an H across it, one branch point between
+# each pair of partitions, and a buffer above each clk pin. Repeaters stand
+# at most 1,000 um apart, since a clkbuf_16 at ss takes about 0.4 ns a
+# stage however short its wire.
+set step [expr {1000 * $dbu}]
 set core [$block getCoreArea]
-set ::clock_cells 0
-
-proc clock_cell {master x y input} {
-    set block [ord::get_db_block]
-    set name partition_clock_$::clock_cells
-    incr ::clock_cells
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect [odb::dbNet_create $block ${name}_out]
-    return $cell
-}
-
-proc output_net {cell} {
-    return [[$cell findITerm X] getNet]
-}
-
 set port [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set middle [expr {([$port xMin] + [$port xMax]) / 2}]
 set south 0
+set pins {}
 foreach iterm $partitions {
     set south [expr {max($south, [[$iterm getBBox] yMax])}]
+    lappend pins [list [lindex [pin_centre $iterm] 0] $iterm]
+}
+set pins [lsort -integer -index 0 $pins]
+if {[llength $pins] != 4} {
+    error "post_cts.tcl: [llength $pins] partition clk pins, the tree is built for 4"
 }
 set south [expr {$south + round(($::env(MACRO_HALO) + 20.0) * $dbu)}]
 
-set net $root
-for {set y [expr {[$core yMax] - [$buffer getHeight]}]} {$y > $south} {set y [expr {$y - $step}]} {
-    set net [output_net [clock_cell $buffer $middle $y $net]]
+# Repeaters from (x0, y0) to (x1, y1), straight runs only
+proc run_to {net x0 y0 x1 y1 step} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil(double($length) / $step))}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
+        set net [output_net [clock_cell partition_clock $x $y $net]]
+    }
+    return $net
 }
-set trunk [output_net [clock_cell $buffer $middle $south $net]]
 
-set heads {}
-foreach iterm $partitions {
-    lassign [pin_centre $iterm] x y
-    set net $trunk
-    set head {}
-    set direction [expr {$x > $middle ? 1 : -1}]
-    for {set along [expr {$middle + $direction * $step}]} {($x - $along) * $direction > 0} \
-        {set along [expr {$along + $direction * $step}]} {
-        set cell [clock_cell $buffer $along $south $net]
-        if {$head eq ""} {
-            set head $cell
-        }
-        set net [output_net $cell]
+set top_y [expr {[$core yMax] - [$buffer getHeight]}]
+set head [clock_cell partition_clock $middle $top_y $port_net]
+set centre [run_to [output_net $head] $middle $top_y $middle $south $step]
+foreach pair {{0 1} {2 3}} {
+    lassign [lindex $pins [lindex $pair 0]] x_a iterm_a
+    lassign [lindex $pins [lindex $pair 1]] x_b iterm_b
+    set branch_x [expr {($x_a + $x_b) / 2}]
+    set branch [run_to $centre $middle $south $branch_x $south $step]
+    foreach {x iterm} [list $x_a $iterm_a $x_b $iterm_b] {
+        set net [run_to $branch $branch_x $south $x $south $step]
+        set y [expr {[lindex [pin_centre $iterm] 1] + $halo}]
+        set cell [clock_cell partition_clock $x $y $net]
+        $iterm connect [output_net $cell]
     }
-    set cell [clock_cell $buffer $x [expr {$y + round(($::env(MACRO_HALO) + 2.0) * $dbu)}] $net]
-    if {$head eq ""} {
-        set head $cell
-    }
-    $iterm connect [output_net $cell]
-    lappend heads $head
 }
 global_connect
+
+# Balance: the partitions' flops against the top's registers
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set registers_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] -filter "name == CLK"]
+set partition_pins [get_pins u_hitfind_*/clk]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set registers [mean_arrival $registers_pins]
+set flops [expr {[mean_arrival $partition_pins] + $insertion}]
+puts [format "post_cts.tcl: registers at %.3f ns, partition flops at %.3f ns (insertion %.3f ns)" \
+    $registers $flops $insertion]
 
-foreach iterm $partitions head $heads {
-    set added 0
-    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-    while {$arrival < $target - 0.1 && $added < 30} {
-        set delay [clock_cell $buffer $middle $south $trunk]
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect [output_net $delay]
-        set head $delay
-        incr added
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-    }
-    puts [format "post_cts.tcl: %s at %.3f ns behind %d delay buffers, its flops at about %.3f ns" \
-        [$iterm getName] $arrival $added [expr {$arrival + $insertion}]]
+# The partitions are registered on both sides of every port, so flops later
+# than the top's registers cost only port-path slack. Early ones are
+# delayed at the head of their tree.
+set added 0
+while {$flops < $registers - 0.1 && $added < 20} {
+    set delay [clock_cell partition_delay $middle [expr {$top_y - [$buffer getHeight]}] $port_net]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [output_net $delay]
+    set head $delay
+    incr added
+    estimate_parasitics -placement
+    set flops [expr {[mean_arrival $partition_pins] + $insertion}]
+}
+puts [format "post_cts.tcl: %d partition delay buffers, registers at %.3f ns, partition flops at %.3f ns" \
+    $added $registers $flops]
+foreach iterm $partitions {
+    puts [format "post_cts.tcl: %s at %.3f ns" [$iterm getName] \
+        [get_property [get_pins [$iterm getName]] arrival_max_rise]]
 }
 global_connect
+
+# The clones of a clock gate share its enable net, which then drove up to
+# ten gates across the die at 2.8 ns of slew
+estimate_parasitics -placement
+repair_design_helper
 
 source $::env(FLOW_DIR)/post_cts.tcl

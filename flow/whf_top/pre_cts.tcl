@@ -19,3 +19,69 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "pre_cts.tcl: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+
+# Clock gates with many registers: the tree behind such a gate was 1.8 ns
+# deep (250 registers across the segment builder), and the gate has to be
+# clocked that much ahead of the registers that drive its enable. Each gate
+# keeps at most 24 registers, the nearest ones; clones with the same inputs
+# take the rest, and every gate stands at the centre of its registers.
+proc register_groups {pins} {
+    if {[llength $pins] <= 24} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+        [register_groups [lrange $sorted $half end]]]
+}
+
+set block [ord::get_db_block]
+set clones 0
+set split 0
+foreach gate [$block getInsts] {
+    if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    set groups [register_groups $pins]
+    if {[llength $groups] > 1} {
+        incr split
+    }
+    foreach group $groups index [lsearch -all $groups *] {
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] gate_clone_$clones]
+            incr clones
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block [$cell getName]_gclk]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set xs [lmap pin $group {lindex $pin 1}]
+        set ys [lmap pin $group {lindex $pin 2}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$cell getMaster] getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+}
+global_connect
+puts "pre_cts.tcl: $split clock gates split, $clones clones added"
