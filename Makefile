@@ -162,7 +162,7 @@ do-eco-top:
 # sign-off runs (the partition first, since the top's levels check reads its
 # verdict) and the project's own checks. A failed step does not stop the
 # others; the closing line counts them.
-SIGNOFF_STEPS = signoff-hitfind signoff-top handoff-check handoff-bad-input flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
+SIGNOFF_STEPS = signoff-hitfind signoff-top handoff-check pin-table-check routed-bad-inputs flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
     utilization bank-latency clock-latency
 .PHONY: signoff signoff-hitfind signoff-top
 signoff:
@@ -338,15 +338,25 @@ probe:
 # Hand-off views for chip integration
 -include scripts/handoff.mk
 
-# The hand-off check on its bad input (a partition budget 0.1 ns off)
-.PHONY: handoff-bad-input
-handoff-bad-input: handoff
+# Partition pin table for chip integration
+-include scripts/pin_table.mk
+
+# The checks that need the routed levels, each on its bad input: the
+# hand-off check with a partition budget 0.1 ns off, the pin table check on
+# a hand-edited table
+.PHONY: routed-bad-inputs
+routed-bad-inputs: handoff
 	@mkdir -p $(BUILD)/checks/bad
-	@if tests/cases/handoff_bad_budget.sh $(BUILD)/checks/bad > $(BUILD)/checks/bad/handoff.log 2>&1; then \
-	    echo "HANDOFF BAD INPUT FAIL: the check passed on its bad input"; exit 1; fi
-	@grep -q "HANDOFF CHECK FAIL" $(BUILD)/checks/bad/handoff.log \
-	    || { echo "HANDOFF BAD INPUT FAIL: no verdict (see $(BUILD)/checks/bad/handoff.log)"; exit 1; }
-	@echo "HANDOFF BAD INPUT PASS: the check fails on its bad input"
+	@failed=0; \
+	for case in handoff_bad_budget:HANDOFF pin_table_stale:PIN; do \
+	    script=$${case%%:*}; verdict="$${case#*:}"; \
+	    if tests/cases/$$script.sh $(BUILD)/checks/bad > $(BUILD)/checks/bad/$$script.log 2>&1; then \
+	        echo "$$script: the check passed on its bad input"; failed=$$((failed + 1)); \
+	    elif grep -q "^$$verdict.* FAIL" $(BUILD)/checks/bad/$$script.log; then \
+	        echo "$$script: FAIL as expected"; \
+	    else echo "$$script: no verdict (see $(BUILD)/checks/bad/$$script.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ROUTED BAD INPUTS PASS"; else echo "ROUTED BAD INPUTS FAIL"; exit 1; fi
 
 # CI: function sign-off of both levels, the partition flow through global
 # placement, the early constraint checks and the floorplan script. CI builds

@@ -67,6 +67,87 @@ proc output_net {cell} {
     return [[$cell findITerm X] getNet]
 }
 
+# Clock gates: the tree builder delays the registers' tree to the mean of
+# the gated registers, so the gates whose registers come early are clocked
+# early too, and their enables lose that much of the period (2.1 ns on
+# the worst, a crossbar gate). Delay buffers beside each such gate bring
+# its registers up to the ungated ones.
+proc arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[sinks_below $output]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_of {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ungated {}
+set gates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+        lappend gates $inst
+    } elseif {[regexp {^sky130_fd_sc_hd__sdf} $master]} {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne "NULL" && [ungated_net [$iterm getNet]]} {
+            lappend ungated $iterm
+        }
+    }
+}
+set target [mean_of $ungated]
+set step_delay 0.25
+set delayed 0
+set added 0
+foreach gate $gates {
+    set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set count [expr {int(round(($target - [mean_of $sinks]) / $step_delay))}]
+    if {$count < 1} continue
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    lassign [$gate getLocation] x y
+    $clock disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set net [output_net [clock_cell gate_delay $x $y $net]]
+    }
+    $clock connect $net
+    incr delayed
+    incr added $count
+}
+estimate_parasitics -placement
+set spread {}
+foreach gate $gates {
+    set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+        lappend spread [expr {[mean_of $sinks] - $target}]
+    }
+}
+set spread [lsort -real $spread]
+puts [format "post_cts.tcl: %d gates delayed by %d buffers, gated registers now %+.3f to %+.3f ns from the ungated mean (%.3f ns)" \
+    $delayed $added [lindex $spread 0] [lindex $spread end] $target]
+
 # SRAM clock pins
 set leaves {}
 foreach inst [$block getInsts] {
