@@ -6,7 +6,9 @@ through it: budgets, corners, the clock and power plans, and the design's
 own hazards. Each row gives the failing case, its severity, the fix now in
 the plan or the interface specification, and the test or run that covers
 it. Rows R1 to R11 come from the first round on the architecture, rows S1
-to S6 from a second round on the plan.
+to S6 from a second round on the plan, and rows C1 to C8 from a review of
+the rewritten clock tree (the plan's "Clock tree" section) after the
+first routed top.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +104,43 @@ to S6 from a second round on the plan.
      - medium
      - Every accept is numbered on arrival, a lost one too; the trailer flags a lost accept; an event-counter reset in the cycle of an accept acts first.
      - Bench run ``readout``.
+   * - C1
+     - A clock gate is clocked ahead of its registers by the gate and the tree behind it, and the gates and the registers sit on trees that split at the port, so with 5% variation on the unshared depth an enable launched at 5.5 ns into a gate at 3.3 ns loses 2.6 ns at ss, more than the widest enables (about 9.4 ns of logic) can give.
+     - high
+     - Gates with more than 24 registers are cloned so that each gate's tree is one level deep, and delay buffers beside every early gate bring its registers to the ungated registers' mean (gated registers 5.02 to 5.73 ns at ss after the tree, against 4.10 to 6.26 ns before). The enables are timed and repaired after cloning, with the clones' shared enable nets repaired first.
+     - Top sign-off setup in both modes at ss, and flat timing across both levels, on the T7 layout.
+   * - C2
+     - The top's port budgets count from the mean clock arrival at the port registers, about 5 ns after the clock pin at ss, so an output budget of 6.2 ns measured from the clock pin leaves nothing.
+     - high
+     - None in the design. The budgets count from the mean arrival as the sign-off's port checks do, and the integration notes give the latency that the block presents at ss, tt and ff, which the chip's clock tree must match at the neighbouring registers.
+     - Sign-off port budgets and port skew at every corner; the latency table in the integration notes (``make clock-latency``).
+   * - C3
+     - Partition flops at 5.1 to 5.4 ns against top registers at 4.6 to 5.5 ns leave up to 1.3 ns of skew and variation outside both levels' budgets, and top-to-partition hold needs up to 1.35 ns of path delay at ss.
+     - medium
+     - The top's registers are kept level with the partitions' flops (both means about 5.2 ns at ss), and hold is repaired on the real latencies.
+     - Flat timing across both levels in both modes, setup at ss and hold at ss and ff.
+   * - C4
+     - The SRAM clock pins are fed from the ungated registers' tree while the bank's address and data registers are gated, so the two can differ by up to 0.8 ns and hold at the SRAM inputs fails.
+     - medium
+     - The gated registers are brought to the ungated mean (C1), and each SRAM pin's buffer is fed one level above the nearest ungated leaf, which lands it with the registers (within 0.4 ns at ss after the tree).
+     - The bank-paths check (write and read paths of every bank) and sign-off hold at ss and ff.
+   * - C5
+     - The lock-up latch where a chain leaves a partition is clocked from the top's tree; with the top's registers later than the partition's last scan flop its hold needs about 1 ns.
+     - medium
+     - None in the tree. The latch closes at the rising edge that launches the partition's bit, so its hold is a same-edge check like any other, repaired with the rest and checked in ``shift`` at both corners.
+     - Sign-off hold in ``shift`` at ss and ff, and the scan shift simulation of all eight chains on the final netlists.
+   * - C6
+     - A window of 0.9 ns across the top's registers needs up to 1.46 ns of delay on short paths at ss and up to 0.95 ns on scan hops.
+     - medium
+     - The window is narrowed by the gate delays (C1); short paths and scan hops get hold buffers from the repair at every stage.
+     - Sign-off hold in both modes at ss and ff.
+   * - C7
+     - Clock gates cloned after synthesis and scan cannot be matched one to one in the equivalence check.
+     - low
+     - The clones keep the gate's inputs, so each register's clock function is unchanged; the sign-off equivalence check compares the synthesized netlist with the final one.
+     - Sign-off equivalence on the T7 netlist.
+   * - C8
+     - The plan's latency floor did not follow from its own stage count, and its gate window did not match its registers' window.
+     - low
+     - The plan now derives the registers' latency from the tree's levels and the tree builder's delay to the gated registers, and gives the measured figures.
+     - The plan's clock tree table, from ``make clock-latency`` on the T7 sign-off parasitics.

@@ -160,6 +160,63 @@ by a scan flop after synthesis. Each partition has two chains and the top
 eight: chain ``k`` runs through chain ``k mod 2`` of partition ``k / 2``,
 then a lock-up latch, then an equal share of the top's own flops.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the north centre of the top and reaches four kinds of
+sink: the partitions' ``clk`` pins (each partition has a tree of its own
+behind the pin), the top's registers, the clock gates, and the SRAM clock
+pins. At the slow corner a ``clkbuf_16`` stage takes 0.35 to 0.45 ns
+however short its wire. The top's ungated registers are reached through a
+root buffer and six levels, about 3.4 ns at ss. A gated register has its
+gate and one level behind it, about 0.8 ns more, and because the gates
+sit on a tree of their own the tree builder delays the registers' tree to
+the mean of the gated registers, which lands the top's registers at about
+5.2 ns. The partitions' flops sit 1.85 ns behind their pins, and the pins
+lie 1.8 to 2.6 mm from the clock port, six stages away, so they too land
+at about 5.2 ns. Every partition port is registered on both sides and the
+port budgets share the period between the two levels as if both ends were
+clocked together, so the top's registers are kept level with the
+partitions' flops.
+
+The budget at ss and ff (latest rising arrival, ns) and how the tree
+meets it:
+
+==========================  ============  ============  ======================================
+sink                        ss            ff            how
+==========================  ============  ============  ======================================
+partitions' ``clk`` pins    3.4           1.4           own H-tree from the port, six
+                                                        ``clkbuf_16`` up to 1,000 um apart
+partitions' flops           5.1 to 5.4    2.0 to 2.2    pin plus the view's 1.74 to 1.95 ns
+                                                        (0.67 to 0.75 ns at ff)
+top registers               5.0 to 5.7    1.9 to 2.3    level with the partitions' flops
+clock gates                 3.9 to 4.9    1.5 to 2.0    0.8 to 1.2 ns ahead of their registers
+SRAM clock pins             5.0 to 5.4    1.9 to 2.2    one ``clkbuf_16`` at each pin, level
+                                                        with the bank's registers
+==========================  ============  ============  ======================================
+
+A clock gate is clocked ahead of its registers by the gate itself and the
+tree behind it, and its enable, launched from registers at the common
+latency, loses that much of the period, plus 5% variation on the part of
+both clock paths that is not shared. The widest enables (bank arbitration
+and the level-1 queue compare, about 9.4 ns of logic at ss) leave room for
+about 1.5 ns. A gate with 250 registers across the segment builder had a
+tree 1.8 ns deep behind it, so gates with more than 24 registers are cloned
+before the tree is built, each clone placed at the centre of its own
+registers, which keeps every gate's tree to one level. The gates get a
+tree of their own in clusters of up to 10 gates within 150 um. That tree
+is balanced at the gates, not at their registers, so a gate whose
+registers would come early gets delay buffers beside it until they reach
+the ungated registers' mean.
+
+The SRAM clock pins and the partitions' pins are taken off the clock net
+before the tree is built and joined afterwards: each SRAM pin through a
+buffer of its own beside the pin, fed one level above the leaf of the
+nearest ungated registers, and the partitions through their H-tree. The
+figures of each sink group at ss, tt and ff on the sign-off parasitics
+come from ``make clock-latency`` and are recorded with each sign-off run
+in runs/.
+
 Floorplan
 ---------
 
@@ -240,6 +297,64 @@ arrival at the port registers. The partition's budgets are derived from the
 floorplan in its sign-off configuration: every partition port is
 registered on both sides, except ``sample_in``, which comes straight from
 the top's sample pins.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A port path between the levels starts at a register in one level, crosses
+the top and ends at a register in the other, within one period of
+12.475 ns. We give the top's wire a fixed allowance and split the rest of
+the period evenly between the two levels. The allowance comes from the
+longest partition wire of the floorplan, from the north edge of
+``u_hitfind_0`` round the west end of the bank array to the hub. That is
+about 2 mm of repeated met3 and met4, which we allow 2.6 ns at
+ss_100C_1v60. Each level then gets (12.475 - 2.6) / 2 = 4.94 ns, rounded
+down to 4.9 ns, which leaves 0.075 ns of the period unassigned.
+
+A level sees the part of a port path outside itself as an input or output
+delay, the other level's 4.9 ns plus the 2.6 ns of wire, 7.5 ns in all.
+Both levels count these delays from the mean clock arrival at their own
+registers, so the skew between the two clock trees is not part of the
+split (the top's registers are clocked level with the partitions' flops).
+The margins are taken inside each level. Every path loses the 0.40 ns
+setup uncertainty, and the level's own cells and nets are derated by 5%.
+For a registered input, the partition's logic from the pin to its flop,
+including the flop's setup time, must fit in the period less the outside
+delay and the uncertainty, after the derate. For a registered output, the
+flop's clock-to-output and the path to the pin must fit in the same time
+after the mean clock arrival.
+
+In ``func`` this gives the partition's pins the following budgets:
+
+==================  ========  ========  ============================  ==============================
+class               max (ns)  min (ns)  left to the partition (ns)    pins
+==================  ========  ========  ============================  ==============================
+samples             5.3       0.0       12.475 - 5.3 - 0.40 = 6.775   ``sample_in``
+registered inputs   7.5       0.0       12.475 - 7.5 - 0.40 = 4.575   ``time_now``, ``cfg_valid``,
+                                                                      ``cfg_addr``, ``cfg_data``,
+                                                                      ``hit_ready``, ``scan_in``
+registered outputs  7.5       0.0       12.475 - 7.5 - 0.40 = 4.575   ``hit_valid``, ``hit_data``,
+                                                                      ``hit_dropped``, ``scan_out``
+reset               0.0       0.0       maximum delay 4.9             ``rst_n``
+==================  ========  ========  ============================  ==============================
+
+``sample_in`` comes straight from the top's ``sample_data`` pins, whose
+budget is 5.0 ns. We add 0.3 ns for the top's input buffer and the short
+wire from the die edge to the partition's south edge, which gives 5.3 ns.
+``rst_n`` is asynchronous and has no budget. It carries a maximum delay of
+one level's share, 4.9 ns, from the port without clock latency, and no hold
+check. ``scan_en`` and ``test_mode`` are given the registered inputs'
+7.5 ns, but case analysis holds them in both modes (0 in ``func``, 1 in
+``shift``), so no data path is timed through them.
+
+The minimum delays are 0.0 ns both ways, so a level must hold its port
+registers against a change at the mean clock arrival. In run P4 the
+partition's hold repair put a ``dlygate4sd3`` in front of the input buffer
+of every registered input, so these inputs reach their flop through two
+cells. In ``shift`` the period is 50 ns and each level takes half of it,
+25 ns of input and output delay on every port and a 25 ns maximum delay on
+``rst_n``. The budgets of every pin, with its place on the partition's
+edge, are listed in the partition pin table (whf_hitfind pins).
 
 Sizes
 -----

@@ -38,6 +38,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LATENCY_SDC)
 set_propagated_clock [all_clocks]
 
+# Nominal delays: the constraints' 5% late derate would inflate every
+# arrival by 5%
+unset_timing_derate
+
 proc arrival {pin} {
     set value [get_property $pin arrival_max_rise]
     if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
@@ -107,7 +111,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set out [open $::env(LATENCY_OUT) w]
-puts $out "# Clock insertion delay (latest rising arrival, ns) by sink group"
+puts $out "# Clock insertion delay (latest rising arrival, ns, without derates) by sink group"
 puts $out "# corner $::env(LATENCY_CORNER), database [file tail $::env(LATENCY_ODB)], parasitics $parasitics"
 puts $out "# partition flops: clk pin arrival plus the view's clock tree path ($tree(min) to $tree(max) ns)"
 puts $out [format "%-18s %6s %8s %8s %8s %8s" group pins min mean max skew]

@@ -1,0 +1,293 @@
+Platte-WHF integration notes
+============================
+
+``whf_top`` is delivered as a hard block of 3,595.36 x 1,811.52 um in
+sky130hd. It has one clock (``clk``, 80.16 MHz), one asynchronous reset,
+two modes and a met5 supply grid that the chip feeds at the west and east
+edges. These notes give what the chip must provide at each of them. Top
+figures come from run T6 and partition figures from run P4, as listed in
+the run records (Runs). The block is not yet signed off, and its open items
+are listed in Platte-WHF, section What is closed and what is open.
+
+Clock
+-----
+
+``clk`` enters at the centre of the north edge on met2 (x = 1,797.91 um).
+Its period is 12.475 ns in ``func`` and 50 ns in ``shift``. The block is
+timed with 0.40 ns of setup and 0.05 ns of hold uncertainty, 5% on-chip
+variation on cells and nets, and a ``clkbuf_8`` driving the pin.
+
+Inside the block the clock reaches the partitions' ``clk`` pins through an
+H-tree of its own, and the top's registers, clock gates and SRAM clock pins
+through the top's tree. The insertion delay of each sink group on the
+sign-off parasitics (``make clock-latency``, T6) is given below as
+min to max (mean) in ns. The partitions' flops are their pin's arrival plus
+the clock tree delay of the partition's view.
+
+======================  =====  ======================  ======================  ======================
+sink group              pins   ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
+======================  =====  ======================  ======================  ======================
+partition ``clk`` pins  4      3.070 to 3.410 (3.202)  1.726 to 1.922 (1.799)  1.150 to 1.280 (1.198)
+partition flops         4      4.812 to 5.363 (5.049)  2.710 to 3.021 (2.840)  1.820 to 2.032 (1.910)
+ungated registers       762    5.058 to 5.624 (5.284)  2.848 to 3.180 (2.984)  1.897 to 2.110 (1.985)
+gated registers         6,316  4.102 to 6.257 (5.235)  2.299 to 3.507 (2.932)  1.501 to 2.285 (1.923)
+clock gates             191    2.161 to 5.432 (4.401)  1.236 to 3.074 (2.487)  0.809 to 2.004 (1.630)
+SRAM clock pins         16     5.202 to 5.561 (5.353)  2.939 to 3.138 (3.026)  1.953 to 2.083 (2.009)
+======================  =====  ======================  ======================  ======================
+
+These are latest rising arrivals, so they carry the late derate of 5%.
+Without it, the mean arrival over all the top's registers is 4.991 ns at
+ss, 2.797 ns at tt and 1.838 ns at ff (T6). Every port register lies
+within 0.354 ns of that mean at ss, 0.187 ns at tt and 0.131 ns at ff,
+against a limit of 0.5 ns (T6). All arrivals count from the clock edge
+at the input of the ``clkbuf_8`` that the constraints put at the pin. T6
+was routed before the top's tree was rebuilt to the budget in the
+Platte-WHF plan (section Clock tree), and its clock gates, clocked well
+ahead of their registers, are the cause of its setup miss.
+
+The port budgets below count from that mean arrival, as sign-off does,
+and not from the clock pin. The chip's clock must therefore reach the
+registers that drive or capture the block's ports at the block's own mean
+latency: about 5.0 ns after the clock edge at ss, 2.8 ns at tt and
+1.8 ns at ff (T6). A chip register clocked earlier than that loses the
+difference from the setup budget of a block output that it captures, and
+needs as much extra minimum delay on a block input that it launches. A
+chip register clocked later does the reverse. For example, a register that
+captures ``seg_data`` at 4.0 ns at ss has 5.2 ns for its wire and logic,
+not the 6.2 ns of the budget.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. Each is the delay outside the
+block, as an input or output delay from the mean clock arrival. The last
+column is what that leaves inside the block in ``func`` after the setup
+uncertainty.
+
+==================================================  =====  =====================  ============  ====================
+ports                                               edge   ``func`` max (ns)      ``shift``     inside (ns)
+==================================================  =====  =====================  ============  ====================
+``sample_data``                                     south  input 5.0              20.0          7.075
+``fcmd_valid``, ``fcmd_data``, ``l1a_valid``,       north  input 5.6              20.0          6.475
+``l1a_time``
+``ro_ready``                                        north  input 6.2              20.0          5.875
+``seg_valid``, ``seg_data``, ``ro_valid``,          north  output 6.2             20.0          5.875
+``ro_data``
+``scan_in``                                         west   input 6.2              20.0          5.875
+``scan_out``                                        east   output 6.2             20.0          5.875
+``scan_en``, ``test_mode``                          west   input 6.2, held 0      20.0, held 1  none
+``rst_n``                                           west   maximum delay 6.2      25.0          none
+==================================================  =====  =====================  ============  ====================
+
+Every minimum delay is 0.0 ns. The block takes inputs that change right
+at the common clock edge, and its outputs are only held past that edge by
+the 0.05 ns of hold uncertainty (the output hold slack is 0.279 ns at ff,
+T6), so the hold time of the chip's capturing registers is the chip's to
+cover. Inputs are timed as driven by a
+``buf_2`` and outputs with 20 fF of load. ``ro_ready`` is the only input
+that is not registered at the pin: it drives the load enable of the
+``ro_data`` register and the readout FIFO's pop. The shift budgets are the
+tester's strobes at 40% of the 50 ns period. ``rst_n`` has a maximum delay
+from the pin, without clock latency, and no hold check (see Reset).
+
+The partitions are not seen from outside the block. Their budgets follow
+from the floorplan: 7.5 ns outside every registered pin, 5.3 ns on
+``sample_in`` and a maximum delay of 4.9 ns on ``rst_n`` (Platte-WHF plan,
+section Port budgets). They are given pin by pin, in both modes, in the
+partition pin table (whf_hitfind pins).
+
+Reset
+-----
+
+``rst_n`` is active low, asserted asynchronously and released through a
+two-flop synchronizer at the top, then through another in each partition.
+It must stay low for at least 16 cycles of ``clk``, which covers both
+synchronizers, the sample history and the bank pipelines. Cycle 0 begins
+with the second rising edge of ``clk`` at which ``rst_n`` is high
+(Platte-WHF interface specification, section Reset). During reset
+``seg_valid`` and ``ro_valid`` are low, and samples, fast commands,
+level-1 accepts and ``ro_ready`` are ignored. The SRAM contents are not
+cleared, and none is read before it has been written.
+
+Because the release is synchronized, the chip does not need to time it to
+``clk``. In ``func`` the 6.2 ns maximum delay bounds only the path from the
+pin to the top's synchronizer. In ``shift`` the 25 ns bound covers the
+path to every register. With ``test_mode`` high, ``rst_n`` bypasses both
+synchronizers and reaches every register directly, so the reset ends at
+the edge where ``rst_n`` rises. ``test_mode`` must change only while
+``rst_n`` is low. The reset X-check (``make -f scripts/checks.mk xcheck``
+and ``xcheck-netlist``) starts every register unknown and passed on the RTL
+and on the final netlists of both levels (827 cycles, T6 and P4).
+
+Modes and scan
+--------------
+
+=========  =========  ===========  =============  ====================
+mode       period     ``scan_en``  ``test_mode``  use
+=========  =========  ===========  =============  ====================
+``func``   12.475 ns  0            0              operation
+``shift``  50 ns      1            1              scan shift at 20 MHz
+=========  =========  ===========  =============  ====================
+
+Every flop of both levels is a scan flop. ``scan_en`` also drives the scan
+enable of every clock gate, so gated registers are clocked during shift.
+There are eight chains. Chain ``k`` starts at ``scan_in[k]``, runs through
+chain ``k mod 2`` of partition ``k / 2`` (1,294 flops), then through the
+lock-up latch ``scan_lockup_k`` and an equal share of the top's own flops
+(883 or 884), and ends at ``scan_out[k]``. Chains 0 and 4 are 2,177 flops
+long and the other six 2,178, which puts all 17,422 scan flops on a chain
+(T6, P4). The lock-up latch is a ``dlxtn_1`` that is transparent while
+``clk`` is low. It sits where the chain leaves the partition's clock tree
+and joins the top's, so that the partition's last flop and the top's first
+flop do not have to be clocked together. The scan shift simulation
+(``make -f scripts/checks.mk scan-shift``) flushed every chain of the final
+netlists in 14,025 cycles at 50 ns (T6, P4).
+
+Power
+-----
+
+The partition has met1 rails and met4 straps and has its supply pins on
+met4. The top adds met4 straps at 54.28 um pitch and met5 straps 3.2 um
+wide across the whole die. The met5 straps join the partitions' and SRAMs'
+met4 supply pins through macro grids. The chip grid must meet the met5
+straps at the west and east edges, where sign-off applies the supplies at
+x = 3.20 and 3,592.16 um:
+
+=====  ===========================  =======  ============
+net    strap centres, y (um)        straps   feed points
+=====  ===========================  =======  ============
+VDD    35.88 to 1,785.88, every 25  71       142
+VSS    23.38 to 1,798.38, every 25  72       144
+=====  ===========================  =======  ============
+
+The specification allows 3% of static IR drop per rail, split into 1% in a
+partition and 2% at the top. The top's drop is measured with ideal
+supplies at the feed points and the partition's at its met4 supply pins,
+so the chip grid's own drop up to the feed points is not included.
+
+===============  =====  ======================================  ======================
+level            limit  static IR drop                          power (tt, workload)
+===============  =====  ======================================  ======================
+``whf_hitfind``  1%     0.0076% VDD, 0.0071% VSS (P4)            14.0 mW (P4)
+``whf_top``      2%     0.31% (5.63 mV) on either rail (T6)     140.4 mW (T6)
+===============  =====  ======================================  ======================
+
+The top's 140.4 mW is an estimate, with the activity of the sustained
+workload taken from a simulation without cell delays (so glitch power is
+left out) at tt_025C_1v80 only. It is made up as follows (T6):
+
+=================================================  ========
+part                                               mW
+=================================================  ========
+four partitions at 14.0 each (P4)                  56.0
+eight SRAMs at about 8.1 each                      64.7
+the top's own cells, 12.4 in the clock network     19.7
+total                                              140.4
+=================================================  ========
+
+Each SRAM counts with the 3.1 mW of its typical Liberty view plus the
+5 mW per bank of the specification's limits, and both figures are
+estimates.
+
+Partition views
+---------------
+
+The top is built on three views of the partition, all from its routed
+database (P4, ``make abstract-hitfind``):
+
+=================  ===========================================================  ======================================
+view               contents                                                     used by the top for
+=================  ===========================================================  ======================================
+Liberty            one timing model per corner (slow, typical, fast), ``func``  synthesis, placement, clock tree,
+                   only, with the clock tree delay of the partition             routing and sign-off timing
+abstract LEF       pins and an obstruction over each layer used, with           floorplan, routing, antenna repair
+                   ``ANTENNAGATEAREA`` 0.06 um2 on every input pin
+GDS                the routed layout                                            the top's GDS, DRC and LVS
+=================  ===========================================================  ======================================
+
+The Liberty views are written one corner per session, because with
+several corners loaded every view got the slow corner's clock-to-output.
+They use the flow's own extraction of the routed partition. The antenna
+gate areas are added because OpenROAD's abstract carries none, and without
+them the top's router would see no gate behind a partition pin and could
+leave a net that breaks the antenna rule. The SRAM's LEF gets the same
+treatment. The view's clock tree delay (1.74 to 1.95 ns at ss, P4) tells
+the top how far behind its ``clk`` pin a partition's flops are clocked,
+and the top's tree reaches the pins that much earlier than its own
+registers, so that the partitions' flops land with them. The top's sign-off
+times the partitions through these views, and the flat-timing check times
+both levels together on their sign-off netlists and parasitics. Both gave
+-0.474 ns of setup at ss and +0.039 ns of hold at ff in ``func`` (T6, P4).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/<level>/`` from the databases named in their sign-off
+configurations:
+
+======================================  ==========================================================
+file                                    contents
+======================================  ==========================================================
+``<level>.gds``                         the final layout
+``<level>.v``, ``<level>.pg.v``         netlist without physical-only cells, and with supplies
+``<level>.lef``                         abstract, with ``ANTENNAGATEAREA`` on every input pin
+``<level>_<corner>.lib``                timing model, ``func``, on sign-off's parasitics
+``<level>_<corner>.spef``               sign-off's extraction
+``<level>_<mode>_<corner>.sdc``         stand-alone constraints
+======================================  ==========================================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes
+``func`` and ``shift``. The top's Liberty views are written with the
+SRAM's typical view and with the partition views that the top was built
+on, those of the flow (see below).
+
+There is one SDC per mode and corner because the port budgets count from
+the mean clock arrival, which differs by corner. Sign-off takes the
+register nearest the corner's mean and the written SDC names it as the
+reference pin of every input and output delay. No single register is
+within 1 ps of the mean at all three corners (the best is about 10 ps off
+in P4 and T6), so one SDC cannot reproduce sign-off at all three. The SDCs
+source no other file and name no path of the tool installation.
+
+``make handoff-check`` runs sign-off's timing checks on each level with the
+hand-off SDCs in place of the project's constraints, and compares every
+setup and hold slack, in both modes at the three corners, with the
+project's run to within 1 ps. On T6 and P4 all twelve figures of each
+level agree to 0.000 ps. The verdict of that run is left to the comparison,
+because the written SDC loses the comments that sign-off asks of every
+exception. With a partition budget moved by 0.1 ns, the check fails
+(``make routed-bad-inputs``).
+
+Estimates and what was not run
+------------------------------
+
+- The SRAM has a typical view only (TT, 1.8 V, 25 C). It is used at every
+  corner with a 10% derate on its own delays in place of 5%, and its
+  0.04 ns slew limit on ``addr0``, ``addr1`` and ``wmask0`` is replaced by
+  the 1.0 ns limit of the constraints. Every path to or from an SRAM, and
+  the SRAM's power, is an estimate.
+- Power is taken at the typical corner only, from zero-delay activity, and
+  with the SRAMs estimated as above. The IR drop rests on the same power.
+- The partition's Liberty views that the top is built and signed off with
+  come from the flow's own extraction of the routed partition, at one
+  corner. Sign-off extracts every corner on its own, and the hand-off views
+  of the partition come from that extraction. The two sets differ by up to
+  56 ps at ss, 52 ps at tt and 62 ps at ff in their timing tables, and the
+  clock tree delay at ss is 1.74 to 1.95 ns in the first and 1.78 to
+  1.99 ns in the second (P4).
+- T6 leaves a setup miss of 0.474 ns on 22 clock-gate enables, a clock
+  slew of 574 ps at tt on the 131 clock pins of the leaf nets that also
+  clock SRAMs, a slew of up to 6.0 ns on the ``test_mode`` net and 33.3 fF
+  on ten SRAM ``dout0`` pins. The latency table above is that of T6's
+  clock tree.
+- The netlist runs of the probe, the X-check and the scan shift are
+  functional simulations in Icarus with unit or zero delays, not timing
+  simulations.
+- The density rules of the kit's deck were not checked at either level, and
+  the insides of the SRAM macros are not checked by DRC or LVS.
+  Equivalence was proved with ``scan_en`` at 0 only.
+- No test patterns have been generated, and only the shift of every chain
+  has been simulated. Scan capture is timed only as ``func``.
+- Nothing of the chip was run here: its clock tree, its supply grid and
+  the wires to the ports are the chip's to check against these figures.
