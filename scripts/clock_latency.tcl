@@ -10,7 +10,9 @@
 # Groups: the partitions' clk pins and, behind them, their flops (pin
 # arrival plus the view's clock tree path), top registers clocked straight
 # from the tree, top registers behind a clock gate, the clock gates' CLK
-# pins, the SRAM clock pins. Arrival is the latest rising edge at the pin.
+# pins, the SRAM clock pins. Arrival is the latest rising edge at the pin,
+# without the constraints' derates, and counts the driving cell that the
+# constraints put on the clock port.
 # A group with no pin, or a pin with no arrival, fails the run.
 
 foreach name {LATENCY_ODB LATENCY_SPEF LATENCY_LIBS LATENCY_SDC LATENCY_CORNER LATENCY_OUT} {
@@ -51,17 +53,16 @@ proc arrival {pin} {
 }
 
 # The partition view's clock tree path (min and max), from its Liberty
+set tree {}
 set view [lsearch -inline $::env(LATENCY_LIBS) *whf_hitfind_*.lib]
-if {$view eq ""} {
-    error "clock_latency.tcl: no partition view among LATENCY_LIBS"
-}
-set handle [open $view]
-set text [read $handle]
-close $handle
-set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach side {min max} {
-    if {![regexp [string map [list SIDE $side] $pattern] $text -> tree($side)]} {
-        error "clock_latency.tcl: no ${side}_clock_tree_path in $view"
+if {$view ne ""} {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {[regexp [string map {SIDE min} $pattern] $text -> early]
+        && [regexp [string map {SIDE max} $pattern] $text -> late]} {
+        set tree [list $early $late]
     }
 }
 
@@ -76,7 +77,9 @@ foreach inst [get_cells -hierarchical *] {
         set pin [get_pins $name/clk]
         set a [arrival $pin]
         lappend values(partition_pins) $a
-        lappend values(partition_flops) [expr {$a + $tree(min)}] [expr {$a + $tree(max)}]
+        if {[llength $tree]} {
+            lappend values(partition_flops) [expr {$a + [lindex $tree 0]}] [expr {$a + [lindex $tree 1]}]
+        }
     } elseif {[string match sky130_sram_* $ref]} {
         foreach port {clk0 clk1} {
             lappend values(sram_pins) [arrival [get_pins $name/$port]]
@@ -113,7 +116,11 @@ foreach pin [all_registers -clock_pins] {
 set out [open $::env(LATENCY_OUT) w]
 puts $out "# Clock insertion delay (latest rising arrival, ns, without derates) by sink group"
 puts $out "# corner $::env(LATENCY_CORNER), database [file tail $::env(LATENCY_ODB)], parasitics $parasitics"
-puts $out "# partition flops: clk pin arrival plus the view's clock tree path ($tree(min) to $tree(max) ns)"
+if {[llength $tree]} {
+    puts $out "# partition flops: clk pin arrival plus the view's clock tree path ([join $tree { to }] ns)"
+} else {
+    puts $out "# partition flops: no partition view with a clock tree path among the Liberty files"
+}
 puts $out [format "%-18s %6s %8s %8s %8s %8s" group pins min mean max skew]
 set failed 0
 foreach group $groups {
@@ -135,5 +142,7 @@ foreach group $groups {
 }
 close $out
 if {$failed} {
-    error "clock_latency.tcl: a sink group has no pins"
+    puts "CLOCK LATENCY FAIL (a sink group has no pins, see $::env(LATENCY_OUT))"
+    exit 1
 }
+puts "CLOCK LATENCY PASS ($::env(LATENCY_CORNER), $parasitics)"

@@ -37,6 +37,10 @@ STAND_IN_NETLIST=tests/cases/stand_in_hitfind.v STAND_IN_TOP=whf_hitfind STAND_I
     openroad -exit -no_init -threads 1 scripts/stand_in_db.tcl > "$bad/stand_in_db.log" 2>&1 \
     || echo "stand_in_db.tcl failed, see $bad/stand_in_db.log"
 expect port-skew FAIL "${checks[@]}" port-skew PORT_LEVELS=whf_hitfind PORT_ODB_whf_hitfind=$bad/stand_in_hitfind.odb
+expect clock-latency FAIL env PLATFORM_DIR="$FLOW_HOME/platforms/sky130hd" LATENCY_ODB=$bad/stand_in_hitfind.odb \
+    LATENCY_SPEF=none LATENCY_LIBS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+    LATENCY_SDC=constraints/whf_hitfind.sdc LATENCY_CORNER=ss_100C_1v60 LATENCY_OUT=$bad/clock_latency.txt \
+    openroad -exit -no_init -threads 1 scripts/clock_latency.tcl
 expect utilization FAIL "${checks[@]}" utilization \
     UTIL_LEVELS="whf_hitfind $bad/stand_in_hitfind.odb $bad/stand_in_hitfind.odb"
 
