@@ -298,6 +298,15 @@ foreach iterm $partitions {
 }
 global_connect
 
+# The tree builder's double-spacing rules on clock nets: with them, antenna
+# repair after global routing stopped in the maze router (GRT-0183, heap
+# underflow) on a gated clock net
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # The clones of a clock gate share its enable net, which then drove up to
 # ten gates across the die at 2.8 ns of slew
 estimate_parasitics -placement
