@@ -175,11 +175,13 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
-	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES)
+	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: eco-top
-	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES)
+	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
 # parasitics, one session a corner: build/checks/clock_latency_<corner>.txt

@@ -28,14 +28,22 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Setup by sizing only: rebuffering needs trees from the global routes,
-# which the routed database no longer matches (RSZ-0074). Pins are not
-# swapped, since a swap would leave the old wires on the cell. The margins
-# cover the difference between these estimates for the changed nets and the
-# final extraction.
+# Slew and capacitance first: after routing, the input buffers' data nets
+# of the crossbar (value[37], four flops and the gate enables behind them)
+# reached 2.0 ns of slew at ss (T7)
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffering \
+if {[catch {repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose} message]} {
+    puts "eco: repair_design stopped: $message"
+}
+
+# Setup by sizing only: rebuffering needs trees from the global routes,
+# which the routed database no longer matches (RSZ-0074). Pins are not
+# swapped, since a swap would leave the old wires on the cell. The setup
+# margin covers the gap between the flow's extraction, which both corners
+# read here, and sign-off's slow-corner extraction: on T7 the flow gave
+# +0.05 ns where sign-off gave -0.29 ns on the same clock-gate enables.
+repair_timing -setup -setup_margin 0.40 -repair_tns 100 -match_cell_footprint -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
