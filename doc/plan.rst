@@ -179,21 +179,23 @@ port budgets share the period between the two levels as if both ends were
 clocked together, so the top's registers are kept level with the
 partitions' flops.
 
-The budget at ss and ff (latest rising arrival, ns) and how the tree
-meets it:
+The budget at ss and ff (latest rising arrival, ns), how the tree meets
+it, and the measured range of run T7b on its sign-off parasitics
+(``make clock-latency``, without derates):
 
-==========================  ============  ============  ======================================
-sink                        ss            ff            how
-==========================  ============  ============  ======================================
-partitions' ``clk`` pins    3.4           1.4           own H-tree from the port, six
-                                                        ``clkbuf_16`` up to 1,000 um apart
-partitions' flops           5.1 to 5.4    2.0 to 2.2    pin plus the view's 1.74 to 1.95 ns
-                                                        (0.67 to 0.75 ns at ff)
-top registers               5.0 to 5.7    1.9 to 2.3    level with the partitions' flops
-clock gates                 3.9 to 4.9    1.5 to 2.0    0.8 to 1.2 ns ahead of their registers
-SRAM clock pins             5.0 to 5.4    1.9 to 2.2    one ``clkbuf_16`` at each pin, level
-                                                        with the bank's registers
-==========================  ============  ============  ======================================
+==========================  ============  ============  ============  ============  ====================================
+sink                        budget ss     T7b ss        budget ff     T7b ff        how
+==========================  ============  ============  ============  ============  ====================================
+partitions' ``clk`` pins    3.4           3.16 to 3.21  1.4           1.16 to 1.18  own H-tree from the port, six
+                                                                                    ``clkbuf_16`` up to 1,000 um apart
+partitions' flops           5.1 to 5.4    4.90 to 5.16  2.0 to 2.2    1.83 to 1.93  pin plus the view's 1.74 to 1.95 ns
+                                                                                    (0.67 to 0.75 ns at ff)
+top registers               5.0 to 5.7    4.72 to 5.56  1.9 to 2.3    1.71 to 2.05  level with the partitions' flops
+clock gates                 3.9 to 4.9    3.79 to 4.77  1.5 to 2.0    1.38 to 1.77  0.8 to 1.2 ns ahead of their
+                                                                                    registers
+SRAM clock pins             5.0 to 5.4    4.74 to 5.31  1.9 to 2.2    1.77 to 1.97  one ``clkbuf_16`` at each pin, level
+                                                                                    with the bank's registers
+==========================  ============  ============  ============  ============  ====================================
 
 A clock gate is clocked ahead of its registers by the gate itself and the
 tree behind it, and its enable, launched from registers at the common

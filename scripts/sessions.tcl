@@ -21,7 +21,10 @@ proc run_sessions {command out sessions} {
             dict for {key value} $variables {
                 set ::env($key) $value
             }
-            exec sh -c {timeout "$@" > "$0.log" 2>&1; echo $? > "$0.status"} $out/$name $seconds {*}$command &
+            # The status appears whole: a reader that found it empty took
+            # a finished session for a failed one
+            exec sh -c {timeout "$@" > "$0.log" 2>&1; echo $? > "$0.status.tmp"; mv "$0.status.tmp" "$0.status"} \
+                $out/$name $seconds {*}$command &
             lappend running $name
         }
         after 1000
