@@ -62,8 +62,10 @@ Two other fixes went into the same run. Each SRAM clock pin has its own
 ungated registers (T6 hung the pins on register leaf nets up to 380 um
 away, 574 ps of slew at tt on 131 register pins). The partitions' pins
 have their own H-tree from the clock port with repeaters up to 1,000 um
-apart, which reaches them at 3.38 ns at ss; with 500 um it took 3.70 ns,
-since each ``clkbuf_16`` stage costs about 0.4 ns at ss whatever its wire.
+apart, which reaches them at 3.38 ns at ss after the tree (estimated
+parasitics, with the derate; 3.16 to 3.21 ns on T7b's sign-off parasitics
+without it); with 500 um it took 3.70 ns, since each ``clkbuf_16`` stage
+costs about 0.4 ns at ss whatever its wire.
 
 In the first T7 attempt the delay buffers were not there yet, and the
 post-route repair stalled at -1.07 ns on a crossbar clone whose gate was
@@ -137,6 +139,23 @@ not in the flow; its buffering of slow drivers is the fix for the data
 slew, and the enables need a margin taken from sign-off's own parasitics
 rather than from the flow's.
 
+``make clock-latency`` on T7b's sign-off parasitics (ss_100C_1v60, ns,
+latest rising arrival without derates):
+
+::
+
+    group                pins      min     mean      max     skew
+    partition_pins          4    3.162    3.184    3.207    0.045
+    partition_flops         4    4.904    5.031    5.160    0.257
+    ungated_registers     762    4.782    4.992    5.356    0.574
+    gated_registers      6316    4.722    5.052    5.557    0.836
+    clock_gates           408    3.793    4.196    4.765    0.972
+    sram_pins              16    4.739    5.040    5.311    0.572
+
+The gated registers' spread fell from 2.05 to 0.84 ns and the gates now
+sit 0.85 ns ahead of their registers on average, against 0.79 ns with a
+spread of 3.1 ns in T6. The means of all four register-like groups lie
+within 0.06 ns of each other.
+
 Not checked here: the ECO's effect at ff was read only through sign-off's
-hold figure, and the latency table below comes from ``make clock-latency``
-on T7b's sign-off parasitics.
+hold figure.
