@@ -1,5 +1,6 @@
-# Timing ECO on the routed top: repair setup and hold against the extracted
-# parasitics, then reroute only what the repair touched.
+# Timing ECO on the routed top: buffer the drivers over the slew limit,
+# repair setup and hold against the extracted parasitics, then reroute only
+# what changed.
 # Reads ECO_BASE/6_final.odb and .spef, writes 6_1_fill.odb and .sdc of its
 # own variant for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -20,6 +21,20 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# Drivers over the slew limit on the extracted parasitics, which the
+# repair below does not see on its own estimates: in T7b, xor2_1 cells of
+# the crossbar's input buffers drove four flops each at 2.0 ns
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map [list \[ \\\[ \] \\\]] $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+
 # Cells as they stand, to find what the repair adds, moves or resizes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +51,18 @@ global_route -start_incremental
 if {[catch {repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose} message]} {
     puts "eco: repair_design stopped: $message"
 }
+
+# A buf_8 beside each slow driver takes its wire
+set slew_buffers 0
+dict for {net pin} $slow_nets {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_out
+    incr slew_buffers
+}
+puts "eco: $slew_buffers slow drivers buffered"
 
 # Setup by sizing only: rebuffering needs trees from the global routes,
 # which the routed database no longer matches (RSZ-0074). Pins are not
