@@ -6,12 +6,11 @@ sky130hd. It has one clock (``clk``, 80.16 MHz), one asynchronous reset,
 two modes and a met5 supply grid that the chip feeds at the west and east
 edges. These notes give what the chip must provide at each of them. Top
 figures come from run T7b and partition figures from run P4, as listed in
-the run records (Runs). The block is not signed off. T7b ends in SIGNOFF
-FAIL on three items: setup on one clock-gate enable (-0.008 ns), clock
-slew at tt on 32 register clock pins (199.8 ps against 150 ps) and data
-slew on 26 pins of the crossbar's input buffers (2.02 ns against 1.0 ns at
-ss). They are listed in Platte-WHF, section What is closed and what is
-open.
+the run records (Runs). The block is not signed off. Its latest run, T7d,
+differs from T7b only by five buffers at slow drivers in the ECO, and
+leaves two items open: setup on two clock-gate enables (-0.004 ns) and
+clock slew at tt on 32 register clock pins (199.8 ps against 150 ps). They
+are listed in Platte-WHF, section What is closed and what is open.
 
 Clock
 -----
@@ -290,12 +289,11 @@ Estimates and what was not run
   56 ps at ss, 52 ps at tt and 62 ps at ff in their timing tables, and the
   clock tree delay at ss is 1.74 to 1.95 ns in the first and 1.78 to
   1.99 ns in the second (P4).
-- T7b leaves a setup miss of 0.008 ns on the enable of one clock-gate
-  clone (``gate_clone_137``), a clock slew of 199.8 ps at tt on 32
-  register clock pins whose leaf driver reaches registers across the hub,
-  and a slew of up to 2.02 ns at ss on 26 pins, where ``xor2_1`` and
-  ``xnor2_1`` cells of the crossbar's input buffers drive four flops over
-  a long wire. These are the three items on which its sign-off fails.
+- T7d leaves a setup miss of 0.004 ns on the enables of two clock-gate
+  clones (``gate_clone_157`` and a neighbour) and a clock slew of
+  199.8 ps at tt on 32 register clock pins whose leaf driver reaches
+  registers across the hub. T7b's data slew of 2.02 ns on 26 pins of the
+  crossbar's input buffers passes in T7d.
 - The netlist runs of the probe, the X-check and the scan shift are
   functional simulations in Icarus with unit or zero delays, not timing
   simulations.

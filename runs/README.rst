@@ -22,13 +22,14 @@ T5   whf_top      GDS             -0.27     -1.07     -0.34      0         0    
 T6   whf_top      ECO, sign-off   -0.474    -2.986    +0.039     0         0    95,633 inst., 49.5% of core
 T7   whf_top      ECO, sign-off   -0.292    -2.467    +0.024     0         0    n/r (ECO redone in T7b)
 T7b  whf_top      ECO, sign-off   -0.008    -0.008    +0.024     0         0    96,317 inst., 50% of core
+T7d  whf_top      ECO, sign-off   -0.004    -0.005    +0.024     0         0    96,322 inst., 50% of core
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
 Rows P1 to T4 come from the flow at commit b612906 (``make place``, 8
 threads). P4 and T6 are ``signoff run`` figures on the flow at commit
-7ad7d1e (hold at ff_n40C_1v95), T7 and T7b on the flow at commits 6e011e9
-and 7b717ac, with the clock tree of ``top_clock_tree.rst``; P4 was signed
+7ad7d1e (hold at ff_n40C_1v95), T7, T7b and T7d on the flow at commits
+6e011e9, 7b717ac and 2fa9f42, with the clock tree of ``top_clock_tree.rst``; P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -46,10 +47,11 @@ Records
 - ``top_route_eco.rst``: the top to GDS, its timing ECO and its first whole
   sign-off run (T5, T6).
 - ``top_clock_tree.rst``: the top's clock tree rebuilt to a latency
-  budget, its sign-off runs and the misses left (T7, T7b).
+  budget, its sign-off runs and the misses left (T7 to T7d).
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
 cells coloured by module, drawn from the placed databases;
-``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T7b), the metal
+``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T7b; T7d adds
+five buffers), the metal
 layers of the GDS; ``whf_top_congestion.png``, the global router's
 congestion map of the top on its final placement (T5).

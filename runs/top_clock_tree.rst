@@ -139,6 +139,17 @@ not in the flow; its buffering of slow drivers is the fix for the data
 slew, and the enables need a margin taken from sign-off's own parasitics
 rather than from the flow's.
 
+A fourth ECO (T7d) kept T7b's steps and added only T7c's buffering of slow
+drivers (5 ``buf_8``). Sign-off read the data slew as passing, setup at
+-0.004 ns on 2 endpoints (TNS -0.005 ns, the enable of ``gate_clone_157``)
+and the clock slew unchanged at 199.8 ps on 32 pins, and flat timing
+agreed (-0.004 ns). Hold at ff stays +0.024 ns, DRC, LVS and antennas
+are clean, IR drop 0.33%, power 152.8 mW. The run's verdict was SIGNOFF
+FAIL only on the pending row of the data slew, which it passed; the row is
+removed. T7d is the flow's ECO now, and its two remaining misses stand in
+signoff/pending. The scan shift, the reset check, bank paths, bank
+latency, port skew and the hand-off check ran again on T7d.
+
 ``make clock-latency`` on T7b's sign-off parasitics (ss_100C_1v60, ns,
 latest rising arrival without derates):
 
