@@ -41,7 +41,7 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: eco-top do-eco-top
+.PHONY: eco-top do-eco-top eco2-top do-eco2-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -158,6 +158,48 @@ do-eco-top:
 	    ECO_BASE=$(PROJECT)/$(TOP_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# The top's clock leaves and second timing ECO, on parasitics extracted as
+# sign-off extracts them (flow/extract.tcl, one corner a session, side by
+# side): the leaves too slow at tt (flow/clock_leaves.tcl) are mended
+# (flow/eco_clock.tcl), then setup and hold are repaired on that layout's
+# own parasitics (flow/eco2.tcl). Its variant is the top's final layout.
+TOP_CLOCK = $(TOP)/orfs/results/sky130hd/whf_top/eco_clock
+TOP_ECO2 = $(TOP)/orfs/results/sky130hd/whf_top/eco2
+TOP_RC = $(TOP)/eco_rc
+SC_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+include flow/whf_top/eco2.mk
+eco2-top: eco-top
+	$(STAGE) $(TOP)/eco2.sha256 $(TOP_ECO2)/6_final.gds $(TOP)/eco.sha256 flow/eco_clock.tcl flow/eco2.tcl \
+	    flow/eco_route.tcl flow/extract.tcl flow/clock_leaves.tcl flow/padding.tcl flow/whf_top/eco2.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco2-top
+
+# Parasitics of database $(1) at the corners $(3) (rules:name) into folder $(2)
+define extract_corners
+	mkdir -p $(2)
+	for pair in $(3); do \
+	    EXTRACT_ODB=$(1) EXTRACT_RULES=$${pair%%:*} EXTRACT_SPEF=$(2)/$${pair#*:}.spef \
+	        $(OPENROAD) -exit -no_init -threads 1 flow/extract.tcl > $(2)/extract_$${pair#*:}.log 2>&1 & \
+	done; wait
+	for pair in $(3); do test -s $(2)/$${pair#*:}.spef || { tail -n 5 $(2)/extract_$${pair#*:}.log; exit 1; }; done
+endef
+
+do-eco2-top:
+	rm -rf $(TOP_CLOCK) $(TOP_ECO2) $(TOP_RC)
+	mkdir -p $(TOP_CLOCK) $(TOP_ECO2) $(TOP_RC)
+	$(call extract_corners,$(TOP_ECO)/6_final.odb,$(TOP_RC)/leaves,nom:tt)
+	test -n "$(ECO_CLOCK_SLEW)"
+	LEAF_ODB=$(TOP_ECO)/6_final.odb LEAF_SPEF=$(TOP_RC)/leaves/tt.spef LEAF_SDC=constraints/whf_top.sdc \
+	    LEAF_LIBS="$(SC_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/$(SRAM).lib $(HF)/whf_hitfind_typ.lib" \
+	    LEAF_LIMIT=$(ECO_CLOCK_SLEW) LEAF_OUT=$(TOP_RC)/leaves.txt \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/clock_leaves.tcl > $(TOP_RC)/leaves.log 2>&1
+	grep "^clock leaves:" $(TOP_RC)/leaves.log
+	$(TOP_ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(PROJECT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock \
+	    ECO_BASE=$(PROJECT)/$(TOP_ECO) ECO_LEAVES=$(PROJECT)/$(TOP_RC)/leaves.txt
+	$(call extract_corners,$(TOP_CLOCK)/6_1_fill.odb,$(TOP_RC)/timing,max:ss min:ff)
+	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 \
+	    ECO_BASE=$(PROJECT)/$(TOP_CLOCK) ECO_RC=$(PROJECT)/$(TOP_RC)/timing
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
 # Sign-off of both levels from the sources: every stage to GDS, the
 # sign-off runs (the partition first, since the top's levels check reads its
 # verdict) and the project's own checks. A failed step does not stop the
@@ -180,7 +222,7 @@ SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-top: eco-top
+signoff-top: eco2-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
@@ -293,9 +335,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco-top
+pictures-routed: final-hitfind eco2-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO2)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png

@@ -5,6 +5,7 @@
 # own variant for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 set base $::env(ECO_BASE)
 read_db $base/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -38,10 +39,7 @@ foreach line [split $text \n] {
 # Cells as they stand, to find what the repair adds, moves or resizes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_snapshot $block]
 
 # Slew and capacitance first: after routing, the input buffers' data nets
 # of the crossbar (value[37], four flops and the gate enables behind them)
@@ -74,123 +72,9 @@ repair_timing -setup -setup_margin 0.40 -repair_tns 100 -match_cell_footprint -s
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
-# Only the changed cells may move in legalization
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-source $::env(FLOW_DIR)/padding.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Nets of every changed cell lose their wires and are routed again
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# Rerouted long nets can break the antenna rule again
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-    detailed_route {*}$route_args
-}
-check_antennas
-
-# A net that still breaks the rule after repair (diodes are not added
-# twice) gets a buffer beside the gate that it reaches, so that the long
-# wire ends on the buffer's larger gate
-proc antenna_pins {report} {
-    set pins [dict create]
-    set pin ""
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        regexp {^\s+Pin:\s+(\S+)} $line -> pin
-        if {[string match *VIOLATED* $line]} {
-            dict set pins $pin 1
-        }
-    }
-    close $channel
-    return [dict keys $pins]
-}
-
-set buffers 0
-for {set round 0} {$round < 2} {incr round} {
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-    set pins [antenna_pins $::env(REPORTS_DIR)/eco_antennas.log]
-    if {![llength $pins]} {
-        break
-    }
-    global_route -start_incremental
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            dict set placed [$inst getName] 1
-        }
-    }
-    set nets {}
-    foreach pin $pins {
-        set iterm [$block findITerm $pin]
-        set net [$iterm getNet]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set name antenna_buffer_$buffers
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
-            -load_pins [get_pins $pin] -location [list $x $y] \
-            -buffer_name $name -net_name ${name}_out
-        incr buffers
-        lappend nets $net [$iterm getNet]
-        puts "eco: [[$iterm getNet] getName] into $pin"
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
-}
-check_antennas
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Only the changed cells move; their nets are routed again
+set changed [eco_legalize $block $before]
+eco_route $block $changed {} $base/6_final.sdc
 
 # Slack from global-route estimates for the changed nets; the final report
 # extracts again

@@ -1,0 +1,144 @@
+# Procedures shared by the top's timing ECOs (flow/eco.tcl, flow/eco2.tcl):
+# legalize only what an ECO changed, route again only the nets it touched,
+# repair antennas on them, fill and write the database.
+
+# Location and master of every cell, to find what an ECO adds, moves or
+# resizes
+proc eco_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Legalizes the cells that differ from the snapshot, with every other cell
+# locked where it stands; returns the changed cells
+proc eco_legalize {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    source $::env(FLOW_DIR)/padding.tcl
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    return $changed
+}
+
+# Pins that still break the antenna rule, from check_antennas' report
+proc eco_antenna_pins {report} {
+    set pins [dict create]
+    set pin ""
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line]} {
+            dict set pins $pin 1
+        }
+    }
+    close $channel
+    return [dict keys $pins]
+}
+
+# Nets of the changed cells, and the extra nets given, lose their wires and
+# are routed again; then antennas, fill, and the database as 6_1_fill of
+# the ECO's variant, with the constraints file given
+proc eco_route {block changed extra_nets sdc} {
+    set dbu [$block getDbUnitsPerMicron]
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net $extra_nets {
+        dict set touched [$net getName] $net
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    # Rerouted long nets can break the antenna rule again
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+        detailed_route {*}$route_args
+    }
+    check_antennas
+
+    # A net that still breaks the rule after repair (diodes are not added
+    # twice) gets a buffer beside the gate that it reaches, so that the
+    # long wire ends on the buffer's larger gate
+    set buffers 0
+    for {set round 0} {$round < 2} {incr round} {
+        check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+        set pins [eco_antenna_pins $::env(REPORTS_DIR)/eco_antennas.log]
+        if {![llength $pins]} {
+            break
+        }
+        global_route -start_incremental
+        set placed [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                dict set placed [$inst getName] 1
+            }
+        }
+        set nets {}
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            set net [$iterm getNet]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set name antenna_buffer_$buffers
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+                -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_out
+            incr buffers
+            lappend nets $net [$iterm getNet]
+            puts "eco: [[$iterm getNet] getName] into $pin"
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    check_antennas
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
