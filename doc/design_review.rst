@@ -8,7 +8,10 @@ the plan or the interface specification, and the test or run that covers
 it. Rows R1 to R11 come from the first round on the architecture, rows S1
 to S6 from a second round on the plan, and rows C1 to C8 from a review of
 the rewritten clock tree (the plan's "Clock tree" section) after the
-first routed top.
+first routed top. A bench run named below is one of the eleven runs of the
+bench, which passed on the RTL and on the final netlists in the sign-off
+run T8 (its bench and gate-level checks); runs P1 to T8 are those of the
+run records (Runs).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +26,7 @@ first routed top.
      - The pedestal loop written as a shifter, two adders and two muxes takes about 13.6 ns at the slow corner with margins, against 12.475 ns, and it cannot be pipelined.
      - high
      - One carry-save row into one carry-propagate adder, ``k`` one-hot, freeze and reset-load in one mux (about 8.8 ns).
-     - Slow-corner slack of the loop at the first synthesis and after placement, in runs/.
+     - Slow-corner slack of the loop at the first synthesis (run P1) and after placement (P2); the partition's sign-off setup at ss (T8).
    * - R2
      - ``k`` written from 7 to 2 mid-traffic mixes two shifts, the pedestal drops by about 100 counts and the wire stays above threshold and frozen for good. A baseline step larger than the threshold does the same.
      - high
@@ -48,7 +51,7 @@ first routed top.
      - In scan shift the partition's reset register is a scan flop, and the first 0 shifted through it clears the partition mid-shift.
      - high
      - The partition has a ``test_mode`` port and its reset register is a ``whf_reset_sync`` bypassed by it.
-     - Scan shift simulation through every chain of the final netlists.
+     - Scan shift simulation through every chain of the final netlists (T8).
    * - R7
      - With ready registered in the partition, a two-entry input buffer loses a record when a bank conflict holds the head for three cycles.
      - high
@@ -68,7 +71,7 @@ first routed top.
      - The port-1 address registers were planned on the wrong face of the SRAM, and 50 um channels between banks cannot hold the north-south buses.
      - medium
      - Port-1 address registers in the hub, only read-data capture in the outer bands, 60 to 80 um bank channels, buses of partitions 0 and 3 round the array ends.
-     - Global route of the top without overflow, congestion map in runs/.
+     - Global route of the top without overflow (T4, T8), congestion map in runs/ (T5).
    * - R11
      - A registered ``ro_ready`` sends a word twice or halves the readout rate.
      - medium
@@ -108,39 +111,39 @@ first routed top.
      - A clock gate is clocked ahead of its registers by the gate and the tree behind it, and the gates and the registers sit on trees that split at the port, so with 5% variation on the unshared depth an enable launched at 5.5 ns into a gate at 3.3 ns loses 2.6 ns at ss, more than the widest enables (about 9.4 ns of logic) can give.
      - high
      - Gates with more than 24 registers are cloned so that each gate's tree is one level deep, and delay buffers beside every early gate bring its registers to the ungated registers' mean (gated registers 5.02 to 5.73 ns at ss after the tree, against 4.10 to 6.26 ns before). The enables are timed and repaired after cloning, with the clones' shared enable nets repaired first.
-     - Top sign-off setup in both modes at ss, and flat timing across both levels, on the T7 layout.
+     - Top sign-off setup in both modes at ss, and flat timing across both levels (T8).
    * - C2
      - The top's port budgets count from the mean clock arrival at the port registers, about 5 ns after the clock pin at ss, so an output budget of 6.2 ns measured from the clock pin leaves nothing.
      - high
      - None in the design. The budgets count from the mean arrival as the sign-off's port checks do, and the integration notes give the latency that the block presents at ss, tt and ff, which the chip's clock tree must match at the neighbouring registers.
-     - Sign-off port budgets and port skew at every corner; the latency table in the integration notes (``make clock-latency``).
+     - Sign-off port budgets and port skew at every corner; the latency table in the integration notes (``make clock-latency``), both on T8.
    * - C3
      - Partition flops at 5.1 to 5.4 ns against top registers at 4.6 to 5.5 ns leave up to 1.3 ns of skew and variation outside both levels' budgets, and top-to-partition hold needs up to 1.35 ns of path delay at ss.
      - medium
      - The top's registers are kept level with the partitions' flops (both means about 5.2 ns at ss), and hold is repaired on the real latencies.
-     - Flat timing across both levels in both modes, setup at ss and hold at ss and ff.
+     - Flat timing across both levels in both modes, setup at ss and hold at ss and ff (T8).
    * - C4
      - The SRAM clock pins are fed from the ungated registers' tree while the bank's address and data registers are gated, so the two can differ by up to 0.8 ns and hold at the SRAM inputs fails.
      - medium
      - The gated registers are brought to the ungated mean (C1), and each SRAM pin's buffer is fed one level above the nearest ungated leaf, which lands it with the registers (within 0.4 ns at ss after the tree).
-     - The bank-paths check (write and read paths of every bank) and sign-off hold at ss and ff.
+     - The bank-paths check (write and read paths of every bank) and sign-off hold at ss and ff (T8).
    * - C5
      - The lock-up latch where a chain leaves a partition is clocked from the top's tree; with the top's registers later than the partition's last scan flop its hold needs about 1 ns.
      - medium
      - None in the tree. The latch closes at the rising edge that launches the partition's bit, so its hold is a same-edge check like any other, repaired with the rest and checked in ``shift`` at both corners.
-     - Sign-off hold in ``shift`` at ss and ff, and the scan shift simulation of all eight chains on the final netlists.
+     - Sign-off hold in ``shift`` at ss and ff, and the scan shift simulation of all eight chains on the final netlists (T8).
    * - C6
      - A window of 0.9 ns across the top's registers needs up to 1.46 ns of delay on short paths at ss and up to 0.95 ns on scan hops.
      - medium
      - The window is narrowed by the gate delays (C1); short paths and scan hops get hold buffers from the repair at every stage.
-     - Sign-off hold in both modes at ss and ff.
+     - Sign-off hold in both modes at ss and ff (T8).
    * - C7
      - Clock gates cloned after synthesis and scan cannot be matched one to one in the equivalence check.
      - low
      - The clones keep the gate's inputs, so each register's clock function is unchanged; the sign-off equivalence check compares the synthesized netlist with the final one.
-     - Sign-off equivalence on the T7 netlist.
+     - Sign-off equivalence on the T8 netlist.
    * - C8
      - The plan's latency floor did not follow from its own stage count, and its gate window did not match its registers' window.
      - low
      - The plan now derives the registers' latency from the tree's levels and the tree builder's delay to the gated registers, and gives the measured figures.
-     - The plan's clock tree table, from ``make clock-latency`` on the T7 sign-off parasitics.
+     - The plan's clock tree table, from ``make clock-latency`` on the T8 sign-off parasitics.

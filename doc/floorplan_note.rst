@@ -14,13 +14,13 @@ freeze).
 .. image:: ../runs/whf_top_routed.png
    :width: 600
 
-The routed top (T7b), metal layers of its GDS. The partitions are at the
+The routed top (T8), metal layers of its GDS. The partitions are at the
 bottom, the two bank rows with the hub between them in the middle.
 
 Bands
 -----
 
-From south to north, with the macro positions of the final layout (T7b):
+From south to north, with the macro positions of the final layout (T8):
 
 ==============  ====================  ========================================================================
 band            y (um)                contents
@@ -52,8 +52,8 @@ or goes round the array. The lower channels carry the hit buses of
 ``u_hitfind_1`` and ``u_hitfind_2``, about 380 wires, and the buses of
 ``u_hitfind_0`` and ``u_hitfind_3`` go round the west and east ends of the
 array. Soft placement blockages keep logic out of the channel mouths.
-Global routing had no overflow (T7) and detailed routing ended with no
-violations (T7b).
+Global routing had no overflow and detailed routing ended with no
+violations (T8).
 
 Pins
 ----
@@ -74,7 +74,7 @@ A partition has its 80 sample pins on its south edge and every other pin
 on its north edge. Their positions are given in the partition pin table
 (whf_hitfind pins).
 
-The clock tree of T7b leaves the floorplan unchanged. The partitions'
+The clock tree of T8 leaves the floorplan unchanged. The partitions'
 ``clk`` pins have an H-tree of their own from the clock port, with
 ``clkbuf_16`` repeaters up to 1,000 um apart. Each SRAM clock pin is
 driven by a ``clkbuf_16`` of its own beside the macro. Clock gates with
@@ -86,7 +86,8 @@ Bank paths
 
 The bank-paths check (``make -f scripts/checks.mk bank-paths``) times each
 bank flat across both levels, in ``func`` at ss_100C_1v60 with propagated
-clocks, on the sign-off netlists and parasitics (T7b top, P4 partitions).
+clocks, on the sign-off netlists and parasitics of run T8 (the partition's
+layout in T8 is P4's).
 It splits every bank into four segments. A write passes through the first
 two on port 0: from the hub to the bank-local address, data and select
 registers (and their clock-gate enables), then from those registers to the
@@ -97,29 +98,29 @@ segment the check reports the worst path over both ports, so the two ports
 are not reported apart. The port of each worst path is given in
 parentheses.
 
-Setup slack in ns (T7b, P4):
+Setup slack in ns (T8):
 
 ======  =====================  ======================  ===============  =======================
 bank    hub to bank registers  bank registers to SRAM  SRAM to capture  capture to hub return
 ======  =====================  ======================  ===============  =======================
-0       1.471 (0)              9.309 (0)               2.998 (1)        6.021 (1)
-1       1.894 (0)              9.250 (0)               2.680 (1)        8.230 (1)
-2       2.019 (0)              9.240 (0)               3.711 (1)        7.753 (1)
-3       1.269 (1)              9.255 (0)               2.811 (1)        8.377 (1)
-4       1.742 (0)              9.198 (0)               3.142 (1)        8.082 (1)
-5       2.316 (0)              9.299 (0)               4.089 (0)        7.415 (1)
-6       2.413 (0)              9.387 (0)               3.548 (1)        9.012 (1)
-7       2.034 (1)              9.404 (1)               4.519 (1)        8.851 (1)
+0       1.464 (0)              9.311 (0)               3.097 (1)        6.018 (1)
+1       1.889 (0)              9.248 (0)               2.678 (1)        8.234 (1)
+2       2.012 (0)              9.243 (0)               3.709 (1)        7.756 (1)
+3       1.262 (1)              9.255 (0)               2.810 (1)        8.377 (1)
+4       1.737 (0)              9.200 (0)               3.151 (1)        8.082 (1)
+5       2.310 (0)              9.298 (0)               4.089 (0)        7.449 (1)
+6       2.411 (0)              9.187 (0)               3.547 (1)        9.012 (1)
+7       2.028 (1)              9.404 (1)               4.519 (1)        8.851 (1)
 ======  =====================  ======================  ===============  =======================
 
 Every segment of every bank meets setup and hold, and the check passes
-(T7b, P4). The tightest segment is the first one. In all eight banks its
+(T8). The tightest segment is the first one. In all eight banks its
 worst path starts at the segment builder's request register
-(``u_builder/q_valid``), with 1.269 ns left in bank 3. The registers at
+(``u_builder/q_valid``), with 1.262 ns left in bank 3. The registers at
 the SRAM pins leave about 9.2 ns on the way into the macro. From the SRAM
 outputs the worst path is a ``dout1`` pin in every bank but bank 5, where
 it is ``dout0``, and the margin is 2.68 ns (bank 1) to 4.52 ns (bank 7).
-The least hold slack is 0.228 ns (bank 6, bank registers to SRAM), the
+The least hold slack is 0.298 ns (bank 6, bank registers to SRAM), the
 same path as sign-off's worst hold at ss. Both SRAM segments are
 estimates, since the SRAM has a typical view only and is derated by 10% at
 every corner.
@@ -131,11 +132,11 @@ The probe testbench (``tests/probe``) counts the cycles of every bank read
 from the builder's request register to the hub's return register. It runs
 on the RTL (``make probe``) and on the final netlists of both levels
 (``make -f scripts/checks.mk bank-latency``, in Icarus with unit delays).
-The netlist runs used the sign-off netlists of T7b and P4. The RTL is that
+The netlist runs used the sign-off netlists of T8. The RTL is that
 of the freeze at commit 7ad7d1e.
 
 ======  ===============  ===============  ===========  ===================
-bank    reads, workload  reads, conflict  RTL          netlists (T7b, P4)
+bank    reads, workload  reads, conflict  RTL          netlists (T8)
 ======  ===============  ===============  ===========  ===================
 0       332              463              4 cycles     4 cycles
 1       357              468              4 cycles     4 cycles

@@ -5,12 +5,10 @@ Platte-WHF integration notes
 sky130hd. It has one clock (``clk``, 80.16 MHz), one asynchronous reset,
 two modes and a met5 supply grid that the chip feeds at the west and east
 edges. These notes give what the chip must provide at each of them. Top
-figures come from run T7b and partition figures from run P4, as listed in
-the run records (Runs). The block is not signed off. Its latest run, T7d,
-differs from T7b only by five buffers at slow drivers in the ECO, and
-leaves two items open: setup on two clock-gate enables (-0.004 ns) and
-clock slew at tt on 32 register clock pins (199.8 ps against 150 ps). They
-are listed in Platte-WHF, section What is closed and what is open.
+figures and partition figures come from run T8, the clean sign-off run of
+the run records (Runs), in which both levels gave SIGNOFF PASS; the
+partition's layout in T8 is that of run P4. What stays open is listed in
+Platte-WHF, section What is closed and what is open.
 
 Clock
 -----
@@ -23,42 +21,45 @@ variation on cells and nets, and a ``clkbuf_8`` driving the pin.
 Inside the block the clock reaches the partitions' ``clk`` pins through an
 H-tree of its own, and the top's registers, clock gates and SRAM clock pins
 through the top's tree. The insertion delay of each sink group on the
-sign-off parasitics (``make clock-latency``, T7b) is given below as
+sign-off parasitics (``make clock-latency``, T8) is given below as
 min to max (mean) in ns. The partitions' flops are their pin's arrival plus
 the clock tree delay of the partition's view.
 
 ======================  =====  ======================  ======================  ======================
 sink group              pins   ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
 ======================  =====  ======================  ======================  ======================
-partition ``clk`` pins  4      3.162 to 3.207 (3.184)  1.773 to 1.802 (1.787)  1.157 to 1.179 (1.168)
-partition flops         4      4.904 to 5.160 (5.031)  2.756 to 2.901 (2.828)  1.827 to 1.931 (1.879)
-ungated registers       762    4.782 to 5.356 (4.992)  2.696 to 3.022 (2.809)  1.789 to 1.995 (1.863)
-gated registers         6,316  4.722 to 5.557 (5.052)  2.625 to 3.112 (2.821)  1.708 to 2.049 (1.846)
-clock gates             408    3.793 to 4.765 (4.196)  2.124 to 2.693 (2.365)  1.376 to 1.772 (1.546)
-SRAM clock pins         16     4.739 to 5.311 (5.040)  2.668 to 2.992 (2.831)  1.768 to 1.973 (1.870)
+partition ``clk`` pins  4      3.165 to 3.211 (3.187)  1.775 to 1.804 (1.789)  1.158 to 1.180 (1.169)
+partition flops         4      4.907 to 5.164 (5.034)  2.758 to 2.903 (2.830)  1.828 to 1.932 (1.880)
+ungated registers       762    4.783 to 5.357 (4.992)  2.696 to 3.022 (2.810)  1.789 to 1.996 (1.863)
+gated registers         6,316  4.722 to 5.557 (5.053)  2.626 to 3.112 (2.821)  1.708 to 2.049 (1.846)
+clock gates             408    3.793 to 4.765 (4.197)  2.123 to 2.692 (2.365)  1.376 to 1.772 (1.546)
+SRAM clock pins         16     4.739 to 5.311 (5.041)  2.668 to 2.992 (2.831)  1.769 to 1.973 (1.871)
 ======================  =====  ======================  ======================  ======================
 
 These are latest rising arrivals without derates. The mean arrival over
 all the top's registers, as sign-off gives it, is 5.046 ns at ss,
-2.819 ns at tt and 1.847 ns at ff (T7b). Every port register lies within
+2.820 ns at tt and 1.848 ns at ff (T8). Every port register lies within
 0.311 ns of that mean at ss, 0.202 ns at tt and 0.148 ns at ff, against a
-limit of 0.5 ns (T7b). All arrivals count from the clock edge at the
+limit of 0.5 ns (T8). All arrivals count from the clock edge at the
 input of the ``clkbuf_8`` that the constraints put at the pin.
 
-T7b's tree follows the latency budget in the Platte-WHF plan (section
+T8's tree follows the latency budget in the Platte-WHF plan (section
 Clock tree), which sets the measured ranges beside the budget. Clock gates with more than 24 registers are cloned before the tree
 is built, each clone placed among its own registers, which gives 408 gates
 in place of 191. Each SRAM clock pin has a ``clkbuf_16`` of its own beside
 the macro, and the partitions' ``clk`` pins have their own H-tree from
 the clock port. A gate is still clocked ahead of its registers (about
-0.86 ns on average at ss), and the one setup miss left is on the enable
-of such a clone.
+0.86 ns on average at ss), and the least setup slack, +0.071 ns at ss, is
+on the enable of such a clone. After routing, the four leaves whose
+register clock pins passed 145 ps at tt got a twin driver beside their far
+registers or had their driver moved to them; the worst register clock
+slew at tt is 143.9 ps against 150 ps (T8).
 
 The port budgets below count from that mean arrival, as sign-off does,
 and not from the clock pin. The chip's clock must therefore reach the
 registers that drive or capture the block's ports at the block's own mean
 latency: about 5.0 ns after the clock edge at ss, 2.8 ns at tt and
-1.8 ns at ff (T7b). A chip register clocked earlier than that loses the
+1.8 ns at ff (T8). A chip register clocked earlier than that loses the
 difference from the setup budget of a block output that it captures, and
 needs as much extra minimum delay on a block input that it launches. A
 chip register clocked later does the reverse. For example, a register that
@@ -91,7 +92,7 @@ ports                                               edge   ``func`` max (ns)    
 Every minimum delay is 0.0 ns. The block takes inputs that change right
 at the common clock edge, and its outputs are only held past that edge by
 the 0.05 ns of hold uncertainty (the output hold slack is 0.188 ns at ff,
-T7b), so the hold time of the chip's capturing registers is the chip's to
+T8), so the hold time of the chip's capturing registers is the chip's to
 cover. Inputs are timed as driven by a
 ``buf_2`` and outputs with 20 fF of load. ``ro_ready`` is the only input
 that is not registered at the pin: it drives the load enable of the
@@ -126,7 +127,7 @@ synchronizers and reaches every register directly, so the reset ends at
 the edge where ``rst_n`` rises. ``test_mode`` must change only while
 ``rst_n`` is low. The reset X-check (``make -f scripts/checks.mk xcheck``
 and ``xcheck-netlist``) starts every register unknown and passed on the RTL
-and on the final netlists of both levels (827 cycles, T7b and P4).
+and on the final netlists of both levels (827 cycles, T8).
 
 Modes and scan
 --------------
@@ -145,12 +146,12 @@ chain ``k mod 2`` of partition ``k / 2`` (1,294 flops), then through the
 lock-up latch ``scan_lockup_k`` and an equal share of the top's own flops
 (883 or 884), and ends at ``scan_out[k]``. Chains 0 and 4 are 2,177 flops
 long and the other six 2,178, which puts all 17,422 scan flops on a chain
-(T7b, P4). The lock-up latch is a ``dlxtn_1`` that is transparent while
+(T8). The lock-up latch is a ``dlxtn_1`` that is transparent while
 ``clk`` is low. It sits where the chain leaves the partition's clock tree
 and joins the top's, so that the partition's last flop and the top's first
 flop do not have to be clocked together. The scan shift simulation
 (``make -f scripts/checks.mk scan-shift``) flushed every chain of the final
-netlists in 14,025 cycles at 50 ns (T7b, P4).
+netlists in 14,025 cycles at 50 ns (T8).
 
 Power
 -----
@@ -177,18 +178,18 @@ so the chip grid's own drop up to the feed points is not included.
 ===============  =====  ======================================  ======================
 level            limit  static IR drop                          power (tt, workload)
 ===============  =====  ======================================  ======================
-``whf_hitfind``  1%     0.0076% VDD, 0.0071% VSS (P4)            14.0 mW (P4)
-``whf_top``      2%     0.325% VDD, 0.327% VSS (T7b)            152.8 mW (T7b)
+``whf_hitfind``  1%     0.0076% VDD, 0.0071% VSS (T8)            14.0 mW (T8)
+``whf_top``      2%     0.325% VDD, 0.327% VSS (T8)             152.8 mW (T8)
 ===============  =====  ======================================  ======================
 
 The top's 152.8 mW is an estimate, with the activity of the sustained
 workload taken from a simulation without cell delays (so glitch power is
-left out) at tt_025C_1v80 only. It is made up as follows (T7b):
+left out) at tt_025C_1v80 only. It is made up as follows (T8):
 
 =================================================  ========
 part                                               mW
 =================================================  ========
-four partitions at 14.0 each (P4)                  56.0
+four partitions at 14.0 each                       56.0
 eight SRAMs at about 8.1 each                      64.7
 the top's own cells, 24.7 in the clock network     32.1
 total                                              152.8
@@ -227,10 +228,8 @@ and the top's tree reaches the pins that much earlier than its own
 registers, so that the partitions' flops land with them. The top's sign-off
 times the partitions through these views, and the flat-timing check times
 both levels together on their sign-off netlists and parasitics. Both gave
--0.008 ns of setup at ss in ``func``, on the enable of ``gate_clone_137``
-(T7b, P4). Both find the least hold slack at ff on the same path, about
-0.0245 ns, which sign-off reports as +0.024 ns and the flat-timing check
-as +0.025 ns.
++0.071 ns of setup at ss in ``func``, on the enable of ``gate_clone_157``,
+and +0.033 ns of hold at ff on the same path into bank 7 (T8).
 
 Hand-off views
 --------------
@@ -266,7 +265,7 @@ source no other file and name no path of the tool installation.
 ``make handoff-check`` runs sign-off's timing checks on each level with the
 hand-off SDCs in place of the project's constraints, and compares every
 setup and hold slack, in both modes at the three corners, with the
-project's run to within 1 ps. On T7b and P4 all twelve figures of each
+project's run to within 1 ps. On T8 all twelve figures of each
 level agree to 0.000 ps. The verdict of that run is left to the comparison,
 because the written SDC loses the comments that sign-off asks of every
 exception. With a partition budget moved by 0.1 ns, the check fails
@@ -289,11 +288,8 @@ Estimates and what was not run
   56 ps at ss, 52 ps at tt and 62 ps at ff in their timing tables, and the
   clock tree delay at ss is 1.74 to 1.95 ns in the first and 1.78 to
   1.99 ns in the second (P4).
-- T7d leaves a setup miss of 0.004 ns on the enables of two clock-gate
-  clones (``gate_clone_157`` and a neighbour) and a clock slew of
-  199.8 ps at tt on 32 register clock pins whose leaf driver reaches
-  registers across the hub. T7b's data slew of 2.02 ns on 26 pins of the
-  crossbar's input buffers passes in T7d.
+- The top's margins are thin: +0.071 ns of setup at ss, +0.033 ns of hold
+  at ff and 143.9 ps of clock slew at tt against 150 ps (T8).
 - The netlist runs of the probe, the X-check and the scan shift are
   functional simulations in Icarus with unit or zero delays, not timing
   simulations.

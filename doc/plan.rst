@@ -180,15 +180,15 @@ clocked together, so the top's registers are kept level with the
 partitions' flops.
 
 The budget at ss and ff (latest rising arrival, ns), how the tree meets
-it, and the measured range of run T7b on its sign-off parasitics
+it, and the measured range of run T8 on its sign-off parasitics
 (``make clock-latency``, without derates):
 
 ==========================  ============  ============  ============  ============  ====================================
-sink                        budget ss     T7b ss        budget ff     T7b ff        how
+sink                        budget ss     T8 ss         budget ff     T8 ff         how
 ==========================  ============  ============  ============  ============  ====================================
-partitions' ``clk`` pins    3.4           3.16 to 3.21  1.4           1.16 to 1.18  own H-tree from the port, six
+partitions' ``clk`` pins    3.4           3.17 to 3.21  1.4           1.16 to 1.18  own H-tree from the port, six
                                                                                     ``clkbuf_16`` up to 1,000 um apart
-partitions' flops           5.1 to 5.4    4.90 to 5.16  2.0 to 2.2    1.83 to 1.93  pin plus the view's 1.74 to 1.95 ns
+partitions' flops           5.1 to 5.4    4.91 to 5.16  2.0 to 2.2    1.83 to 1.93  pin plus the view's 1.74 to 1.95 ns
                                                                                     (0.67 to 0.75 ns at ff)
 top registers               5.0 to 5.7    4.72 to 5.56  1.9 to 2.3    1.71 to 2.05  level with the partitions' flops
 clock gates                 3.9 to 4.9    3.79 to 4.77  1.5 to 2.0    1.38 to 1.77  0.8 to 1.2 ns ahead of their
@@ -214,7 +214,12 @@ the ungated registers' mean.
 The SRAM clock pins and the partitions' pins are taken off the clock net
 before the tree is built and joined afterwards: each SRAM pin through a
 buffer of its own beside the pin, fed one level above the leaf of the
-nearest ungated registers, and the partitions through their H-tree. The
+nearest ungated registers, and the partitions through their H-tree.
+After routing, a leaf whose registers lie far from its driver can still
+break the clock slew limit (150 ps at tt): a leaf whose register clock pins
+pass 145 ps on the extracted parasitics gets a twin of its driver beside
+its far registers, on the same input net, or its driver moves to its
+registers when none is near (three twins and one moved driver in T8). The
 figures of each sink group at ss, tt and ff on the sign-off parasitics
 come from ``make clock-latency`` and are recorded with each sign-off run
 in runs/.
@@ -406,6 +411,14 @@ the top's 6.513 mm2. The top's own cells are 17% above the plan's ceiling
 comment of 26,000 and below the size check's bar of 39,000. The core is
 rounded up to whole sites and rows, so the utilization lies just under
 the planned 50% and 46%.
+
+As released (run T8), the outlines are unchanged and within the locked
+goals (276,610 um2 against 276,700 um2, 6,513,067 um2 against
+6,514,000 um2). The partition holds 146,554 um2 of placed cells and the
+top 495,949 um2 of its own; the top's layout has 96,329 instances other
+than fill cells (47,172 taps and 7,165 antenna diodes among them), at 50%
+of its core
+by the flow's count.
 
 Verification
 ------------

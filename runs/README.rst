@@ -23,13 +23,21 @@ T6   whf_top      ECO, sign-off   -0.474    -2.986    +0.039     0         0    
 T7   whf_top      ECO, sign-off   -0.292    -2.467    +0.024     0         0    n/r (ECO redone in T7b)
 T7b  whf_top      ECO, sign-off   -0.008    -0.008    +0.024     0         0    96,317 inst., 50% of core
 T7d  whf_top      ECO, sign-off   -0.004    -0.005    +0.024     0         0    96,322 inst., 50% of core
+T8a  whf_top      ECO, timing     -0.044    -0.044    +0.007     0         n/r  n/r (not in the flow)
+T8   both         clean sign-off  +0.071    0         +0.033     0         0    96,329 inst., 50% of core
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
 Rows P1 to T4 come from the flow at commit b612906 (``make place``, 8
 threads). P4 and T6 are ``signoff run`` figures on the flow at commit
 7ad7d1e (hold at ff_n40C_1v95), T7, T7b and T7d on the flow at commits
-6e011e9, 7b717ac and 2fa9f42, with the clock tree of ``top_clock_tree.rst``; P4 was signed
+6e011e9, 7b717ac and 2fa9f42, with the clock tree of ``top_clock_tree.rst``. T8a is
+``signoff run --only timing`` on a first version of the top's second ECO
+in the development build. T8 is one ``make signoff SIGNOFF_ARGS=--record``
+on a fresh clone of commit 7d9ed06 with an empty build folder: both levels
+from the sources to GDS, ``signoff run`` at both levels (SIGNOFF PASS) and
+every own check (all passed); its slack, hold and DRC columns are the
+top's, and the partition's layout equals P4's. P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -48,10 +56,12 @@ Records
   sign-off run (T5, T6).
 - ``top_clock_tree.rst``: the top's clock tree rebuilt to a latency
   budget, its sign-off runs and the misses left (T7 to T7d).
+- ``top_signoff_eco.rst``: the top's ECO on parasitics extracted as
+  sign-off extracts them, which closed the last setup and clock slew
+  misses (T8a, T8), and the clean sign-off run (T8).
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
 cells coloured by module, drawn from the placed databases;
-``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T7b; T7d adds
-five buffers), the metal
-layers of the GDS; ``whf_top_congestion.png``, the global router's
+``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T8), the
+metal layers of the GDS (``make pictures-routed``); ``whf_top_congestion.png``, the global router's
 congestion map of the top on its final placement (T5).

@@ -18,16 +18,16 @@ whf_hitfind,wire_length_um,410405
 whf_top,bench_cycles,4290
 whf_top,bench_samples_per_cycle,32
 whf_top,bench_segment_latency,23
-whf_top,cell_area_um2,495779
+whf_top,cell_area_um2,495949
 whf_top,core_area_um2,6.39861e+06
 whf_top,die_area_um2,6.51307e+06
 whf_top,excepted_endpoints,2330
 whf_top,exceptions,5
-whf_top,hold_slack_ns,0.024299
+whf_top,hold_slack_ns,0.033219
 whf_top,max_delays_ns,31.2
 whf_top,period_ns,12.475
-whf_top,power_mw,152.771
-whf_top,setup_slack_ns,-0.003642
+whf_top,power_mw,152.778
+whf_top,setup_slack_ns,0.071246
 whf_top,synth_cells,30427
 whf_top,timed_endpoints,33161
-whf_top,wire_length_um,3.86904e+06
+whf_top,wire_length_um,3.86899e+06
