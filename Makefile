@@ -338,9 +338,18 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A step runs as a make of its own without the job server (-j1), so that the
+# flow's stages keep their order, and only once every step that it reads has
+# passed: otherwise it would build what that step failed to build itself.
 $(SIGNOFF_LOG)/%.status:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $* NUM_CORES=$(if $(filter flow-%,$*),8,4) > $(SIGNOFF_LOG)/$*.log 2>&1; \
+	for need in $^; do \
+	    if [ "$$(cat $$need)" != 0 ]; then \
+	        echo "not run: step $$(basename $$need .status) failed" > $(SIGNOFF_LOG)/$*.log; \
+	        echo skipped > $@; echo "$*: not run, $$(basename $$need .status) failed"; exit 0; \
+	    fi; \
+	done; \
+	$(MAKE) --no-print-directory -j1 $* NUM_CORES=$(if $(filter flow-%,$*),8,4) > $(SIGNOFF_LOG)/$*.log 2>&1; \
 	echo $$? > $@; \
 	echo "$*: exit $$(cat $@) after $$(( $$(date +%s) - start )) s"
 
