@@ -130,6 +130,23 @@ foreach cell [dict get $patch cells] {
     }
 }
 
+# Setup slack of each of those nets in the released top, at ss on
+# placement parasitics, before anything changes
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set released_slack [dict create]
+foreach nets [dict values $released] {
+    foreach net $nets {
+        set source [driver $net]
+        if {$source ne "NULL"} {
+            set pin [sta::find_pin "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+            dict set released_slack [$net getName] [get_property $pin slack_max]
+        }
+    }
+}
+
 set families [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {__s?dlclkp} [[$inst getMaster] getName]]} {
@@ -344,8 +361,52 @@ foreach cell [dict get $patch cells] {
     }
 }
 
-# Each new register takes the clock leaf of its nearest peer, and joins the
-# scan chain ahead of the nearest released scan flop of the top
+# Each new register takes a clock leaf of its peers: the nearest pairs of
+# register and leaf first, with at most a third of a leaf's sinks (two at
+# least) new on it. Each queue entry's twelve new bits on its nearest
+# peer's leaf broke the clock slew limit (run L7: 168 ps at tt).
+set leaf_pins [dict create]
+set leaf_room [dict create]
+foreach entry $registers {
+    lassign $entry inst pin peers
+    foreach peer $peers {
+        set leaf [[[$block findInst $peer] findITerm $pin] getNet]
+        set name [$leaf getName]
+        if {[dict exists $leaf_pins $name]} continue
+        dict set leaf_pins $name [lmap iterm [$leaf getITerms] {center [$iterm getInst]}]
+        dict set leaf_room $name [expr {max(2, ([llength [$leaf getITerms]] - 1) / 3)}]
+    }
+}
+set choices {}
+foreach entry $registers {
+    lassign $entry inst pin peers
+    set here [center $inst]
+    set seen [dict create]
+    foreach peer $peers {
+        set name [[[[$block findInst $peer] findITerm $pin] getNet] getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set d [tcl::mathfunc::min {*}[lmap point [dict get $leaf_pins $name] {distance $here $point}]]
+        lappend choices [list $d [$inst getName] $name $pin]
+    }
+}
+set assigned [dict create]
+foreach choice [lsort -real -index 0 [lsort -index 2 [lsort -index 1 $choices]]] {
+    lassign $choice d name leaf pin
+    if {[dict exists $assigned $name] || [dict get $leaf_room $leaf] == 0} continue
+    dict set assigned $name $leaf
+    dict incr leaf_room $leaf -1
+    [[$block findInst $name] findITerm $pin] connect [$block findNet $leaf]
+}
+foreach entry $registers {
+    if {![dict exists $assigned [[lindex $entry 0] getName]]} {
+        error "eco_patch.tcl: no clock leaf left for [[lindex $entry 0] getName]"
+    }
+}
+puts "eco_patch: [dict size $assigned] new registers on [llength [lsort -unique [dict values $assigned]]] clock leaves"
+
+# Each new register joins the scan chain ahead of the nearest released scan
+# flop of the top
 set chain_flops {}
 foreach inst [$block getInsts] {
     if {[dict exists $new_set [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
@@ -359,17 +420,6 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
     lassign $entry inst pin peers
     set here [center $inst]
     set best ""
-    foreach peer $peers {
-        set peer_inst [$block findInst $peer]
-        set d [distance $here [center $peer_inst]]
-        if {$best eq "" || $d < $best_distance} {
-            set best $peer_inst
-            set best_distance $d
-        }
-    }
-    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
-
-    set best ""
     foreach candidate $chain_flops {
         set d [distance $here [lindex $candidate 1]]
         if {$best eq "" || $d < $best_distance} {
@@ -379,26 +429,54 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
     }
     set next_in [$best findITerm SCD]
     [$inst findITerm SCD] connect [$next_in getNet]
-    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
     $next_in disconnect
     $next_in connect [[$inst findITerm Q] getNet]
     puts "eco_patch: [$inst getName] ahead of [$best getName] in the chain, [format %.1f [expr {$best_distance / $dbu}]] um"
 }
 
-# The new loads of a released net hang on a buffer of their own beside the
-# net's driver, so that the released paths through that net see one short
-# stub, and a scan enable net takes no more than one new load. Without it,
-# the queue's clock-gate enables lost 0.2 ns at ss behind the extra wire on
-# the scan's pop signal. Clock leaves and scan data keep their new loads.
+# Each new register's scan enable joins a branch of the released scan enable
+# tree near it, two new loads a branch at most. On one isolation buffer,
+# the 96 new queue bits' scan enables had 2.4 ns of slew at tt (run L7).
+set enable_room [dict create]
+foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    set inst [lindex $entry 0]
+    set here [center $inst]
+    set nearest [lsort -real -index 0 [lmap candidate $chain_flops {
+        list [distance $here [lindex $candidate 1]] [[[lindex $candidate 0] findITerm SCE] getNet]
+    }]]
+    foreach candidate $nearest {
+        set enable [lindex $candidate 1]
+        if {$enable eq "NULL" || ([dict exists $enable_room [$enable getName]] && [dict get $enable_room [$enable getName]] >= 2)} continue
+        [$inst findITerm SCE] connect $enable
+        dict incr enable_room [$enable getName]
+        break
+    }
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+        error "eco_patch.tcl: no scan enable branch for [$inst getName]"
+    }
+}
+puts "eco_patch: new scan enables on [dict size $enable_room] branches"
+
+# The new loads of a released net with less than 2.5 ns of setup slack hang
+# on a buffer of their own beside the net's driver, so that the released
+# paths through that net see one short stub. Without it, the queue's
+# clock-gate enables lost 0.2 ns at ss behind the extra wire on the scan's
+# pop signal (run L3). Buffering every such net took 145 cells (run L10);
+# 113 of the 127 nets found had 3 ns or more on sign-off's extraction, on
+# which placement parasitics read 0.1 to 0.25 ns more. Clock leaves, scan
+# data and scan enables keep their new loads.
+set isolation_slack 2.5
 set prefix [dict get $patch prefix]
 set new_loads [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD}} continue
+        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
         if {[dict exists $new_nets [$net getName]]} continue
         set source [driver $net]
         if {$source eq "NULL" || [dict exists $new_set [[$source getInst] getName]]} continue
+        if {[dict exists $released_slack [$net getName]]
+            && [dict get $released_slack [$net getName]] >= $isolation_slack} continue
         dict lappend new_loads [$net getName] $iterm
     }
 }
@@ -422,11 +500,43 @@ dict for {name iterms} $new_loads {
 }
 puts "eco_patch: $buffers buffers between released nets and the new cells"
 
+# Slew and capacitance of the new nets on placement parasitics, so that
+# the buffers that they need are placed and routed with the patch: synthesis
+# sized the new cones without wires (run L7: 4.8 ns of slew and 162 fF at
+# ss), and repairing them after routing changed 354 cells, which the router
+# had not settled after four passes (run L9). The released cells and nets
+# stay as they are, except the released cells on new nets.
+estimate_parasitics -placement
+set free_insts $new_set
+foreach net [$block getNets] {
+    if {[string match ${prefix}_* [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            dict set free_insts [[$iterm getInst] getName] 1
+        }
+    } else {
+        $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $free_insts [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # A site of space beside each new cell keeps the released pins next to it
 # reachable for the router
 set added_cells {}
-foreach inst $added {
-    lappend added_cells {*}[get_cells [$inst getName]]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added_cells {*}[get_cells [$inst getName]]
+    }
 }
 set_placement_padding -instances $added_cells -left 1 -right 1
 set changed [eco_legalize $block $before]
