@@ -27,6 +27,8 @@ T8a  whf_top      ECO, timing     -0.044    -0.044    +0.007     0         n/r  
 T8   both         clean sign-off  +0.071    0         +0.033     0         0    96,329 inst., 50% of core
 L6   whf_top 1.1  ECO, before     -6.36     -254.8    +0.02      n/r       0    692 cells added, before repair
 L7   whf_top 1.1  ECO, sign-off   -0.496    n/r       +0.026     0         0    700 added, 272 removed
+L9   whf_top 1.1  ECO, routing    n/r       n/r       n/r        n/r       n/r  stopped at 3,995 violations
+L11  whf_top 1.1  ECO patch, DRT  n/r       n/r       n/r        n/r       7    633 cells added in the patch
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
@@ -43,7 +45,9 @@ top's, and the partition's layout equals P4's. L1 to L7 are release 1.1's
 ECO runs in the development build (``top_limit_eco.rst``): L6's row is
 the timing of the routed patch before repair, on parasitics extracted as
 sign-off extracts them, and L7's are ``signoff run`` figures (hold at
-ff_n40C_1v95). P4 was signed
+ff_n40C_1v95). L9 was stopped in its timing step's routing, and L11's DRC
+is the count at which its router after antenna repair stood from its 22nd
+pass on (flow b6a87f6, 6 threads). P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -66,7 +70,9 @@ Records
   sign-off extracts them, which closed the last setup and clock slew
   misses (T8a, T8), and the clean sign-off run (T8).
 - ``top_limit_eco.rst``: release 1.1's record limit as a functional ECO on
-  release 1.0's top, from the netlist comparison to sign-off (L1 to L6).
+  release 1.0's top, from the netlist comparison to sign-off (L1 to L11),
+  what the bound on rerouted nets counts, and the first clean ``make
+  signoff`` of both releases.
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
 cells coloured by module, drawn from the placed databases;

@@ -1,5 +1,5 @@
-Release 1.1: the record limit as an ECO on the released top (L1 to L4)
-======================================================================
+Release 1.1: the record limit as an ECO on the released top (L1 to L11)
+=======================================================================
 
 The record limit (interface specification, section Record limit) changes
 the top's decoder, accept conversion, accept queue and readout scan. We
@@ -75,6 +75,13 @@ L7     the patch's timing repair may also buffer     signed off but for setup -0
        its new nets                                  and capacitance of new nets, clock slew 168 ps
 L8     repair_design on the new nets ahead of        experiment in a variant of its own: before
        timing repair                                 routing +0.02 ns setup, +0.02 ns hold
+L9     L8's repair in the ECO's timing step, 6       354 cells changed, 552 nets routed again; the
+       threads                                       router at 3,995 violations after 4 passes of
+                                                     14 minutes: stopped
+L10    clock leaves and scan enables spread,         patch 774 cells, 1,048 nets; the router at 1,363
+       repair_design in the patch before routing     violations after 5 passes: stopped for L11
+L11    isolation buffers only on released nets       patch 633 cells, 907 nets, routed to 0 in 32
+       under 2.5 ns of slack (145 to 9)              passes (80 minutes); see below
 =====  ============================================  =================================================
 
 L1. The router reroutes released nets in the tiles it works on. One of
@@ -217,5 +224,90 @@ the hand-off SDCs equal to the ECO's sign-off (0.000 ps) and its
 exceptions with their reasons, and fails on the sign-off items that L7
 misses.
 
-Not run on release 1.1 in this round: sign-off of a layout with L8's
-repair, and the clean ``make signoff`` of both releases.
+L9. L8's ``repair_design`` in the ECO's timing step (flow 45f3ccc, 6
+threads) resized and buffered 354 cells after the patch had been routed,
+and 552 nets were routed again. The router started at 9,091 violations and
+stood at 3,995 after four passes of 14 minutes each, where L7's timing step
+had needed seven short passes for 135 nets. It was stopped.
+
+L10. Three changes to the patch (commit b6a87f6 holds them with L11's).
+Each new register takes a clock leaf of its peers, nearest pairs first,
+with at most a third of a leaf's sinks new on it (133 registers on 48
+leaves, where L7 put each queue entry's twelve new bits on one leaf). Each
+new scan enable joins a branch of the released scan-enable tree near its
+flop, two new loads a branch at most (67 branches; the tree has 364, with
+up to 43 loads each), in place of one buffer for all 96 queue bits. And
+``repair_design`` runs in the patch on placement parasitics, before the
+new cells are legalized and routed (161 slew and 15 capacitance
+violations: 161 cells resized, 92 buffers). With 145 isolation buffers the
+patch added 774 cells, which left 26 under the bound on added cells (800)
+for the timing repair's buffers, and the router stood at 1,363 violations
+after five passes. It was stopped for L11.
+
+L11. An isolation buffer now goes only on a released net with less than
+2.5 ns of setup slack at ss in the released top, measured in the patch on
+placement parasitics before anything changes. On sign-off's extraction of
+release 1.0, 113 of the 127 released nets that new cells read had 3 ns or
+more, and placement parasitics read 0.1 to 0.25 ns more than the
+extraction on the four nets compared. The patch then had 9 isolation
+buffers, ``repair_design`` resized 150 cells and inserted 87 buffers, and
+633 cells changed with 907 nets to route. The router took 32 passes and 80
+minutes to reach 0 violations (8,355 at the first pass, 56 to 58 for six
+passes, then down to 0), and antenna repair found 38 violations, after
+which the router started again at 2,409 violations.
+
+The router after antenna repair came down to 7 violations on met1 (6
+shorts, 1 spacing) at its 22nd pass and stayed there; at this landing it
+was still running, past its 35th pass, so L11 has reached neither its
+timing step nor sign-off. Passes that keep the same few violations call
+for the nets in them to be routed again from the start, as the ECO's
+routing step already does for a pin without an access point (DRT-1231);
+that, and antenna repair on the global routes ahead of the detailed router
+(each round after it costs a whole pass of the router, 2,409 violations to
+clear here), are the next steps.
+
+Rerouted nets
+-------------
+
+The frozen check's own DEF files of L7 (start and final) were compared
+net by net, with the escaped and plain forms of a name taken as one: 700
+nets are new, 272 are gone, 213 kept their name but changed their pins,
+and 685 kept their pins but not their wires. The sum, 1,870, is within one
+of sign-off's 1,869, so ``nets_rerouted`` counts new and removed nets
+too. The bound of 1,100 was set as twice the new nets for the released
+nets that the new cells join, without counting the new and removed nets
+themselves. With no released net moved by the router at all, L7's patch
+would still count 1,185. The bound stays as set, and the goal stays in
+``signoff/pending`` with its best figure.
+
+A probe on L7's routed patch (not part of ``make``) held every routed net
+but the ones to route: each held net's wire was detached and its shapes
+copied into special wires, so that the router could not move it, and the
+wire was put back afterwards (42,827 nets held and restored in 7 s, the
+restored nets' DEF entries identical to the start's). With 111 of the new
+nets to route, the router was left with 22 violations after 52 passes in
+30 minutes, which it could not clear without moving a held wire, and the
+probe was stopped there.
+
+Clean make signoff, first try
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit d63c7b1
+with an empty build folder, started at the beginning of this session
+beside the development runs: ``whf_hitfind`` was built in 1,144 s and
+signed off (SIGNOFF PASS, 28 passed), ``whf_top`` was built in 7,429 s
+and signed off (SIGNOFF PASS, 30 passed) with release 1.0's figures
+(setup +0.071246 ns at ss, hold +0.033219 ns at ff, 152.78 mW). Its
+release 1.1 step would have built the ECO with that commit's flow, which
+L9 had shown not to converge, and was stopped by hand; the make then ran
+no further step, so the own checks, the hand-off check and release 1.1's
+sign-off of that clone were not run in it. The seven own checks of
+release 1.0 were then run by hand on that clone's build, one after
+another with ``make -j1 CHECK NUM_CORES=4``, and all passed: flat timing,
+bank paths, the four-state reset check on the netlist, the scan shift
+through all eight chains, port skew, bank latency, and the clock latency
+report. The hand-off check and the routed bad inputs were not run there. The first try of the parallel
+``make signoff`` also showed two faults in it, fixed in d63c7b1: a step's
+inner make shared the job server, so that ORFS ran ``do-yosys`` beside its
+canonicalization and failed, and a step whose input step had failed went
+on to build that input itself.
