@@ -47,7 +47,7 @@ the timing of the routed patch before repair, on parasitics extracted as
 sign-off extracts them, and L7's are ``signoff run`` figures (hold at
 ff_n40C_1v95). L9 was stopped in its timing step's routing, and L11's DRC
 is the count at which its router after antenna repair stood from its 22nd
-pass on (flow b6a87f6, 6 threads). P4 was signed
+pass until it was stopped in its 46th (flow b6a87f6, 6 threads). P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the

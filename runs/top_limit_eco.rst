@@ -257,9 +257,10 @@ passes, then down to 0), and antenna repair found 38 violations, after
 which the router started again at 2,409 violations.
 
 The router after antenna repair came down to 7 violations on met1 (6
-shorts, 1 spacing) at its 22nd pass and stayed there; at this landing it
-was still running, past its 35th pass, so L11 has reached neither its
-timing step nor sign-off. Passes that keep the same few violations call
+shorts, 1 spacing) at its 22nd pass and stayed there through its 45th,
+while single passes grew to 22 minutes; it was stopped in its 46th pass,
+so L11 reached neither its timing step nor sign-off, and the router's
+report of the seven violations was not written. Passes that keep the same few violations call
 for the nets in them to be routed again from the start, as the ECO's
 routing step already does for a pin without an access point (DRT-1231);
 that, and antenna repair on the global routes ahead of the detailed router
