@@ -434,28 +434,40 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
     puts "eco_patch: [$inst getName] ahead of [$best getName] in the chain, [format %.1f [expr {$best_distance / $dbu}]] um"
 }
 
-# Each new register's scan enable joins a branch of the released scan enable
-# tree near it, two new loads a branch at most. On one isolation buffer,
-# the 96 new queue bits' scan enables had 2.4 ns of slew at tt (run L7).
-set enable_room [dict create]
-foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-    set inst [lindex $entry 0]
-    set here [center $inst]
-    set nearest [lsort -real -index 0 [lmap candidate $chain_flops {
-        list [distance $here [lindex $candidate 1]] [[[lindex $candidate 0] findITerm SCE] getNet]
-    }]]
-    foreach candidate $nearest {
-        set enable [lindex $candidate 1]
-        if {$enable eq "NULL" || ([dict exists $enable_room [$enable getName]] && [dict get $enable_room [$enable getName]] >= 2)} continue
-        [$inst findITerm SCE] connect $enable
-        dict incr enable_room [$enable getName]
-        break
-    }
-    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
-        error "eco_patch.tcl: no scan enable branch for [$inst getName]"
-    }
+# The new registers' scan enables share one new net, driven by a buffer
+# on the released scan enable branch nearest to their centre; the repair
+# of the new nets below builds its tree. Scan enable is held by case
+# analysis in both modes, so only its slew and load count. On one
+# isolation buffer, the 96 new queue bits' scan enables had 2.4 ns of slew
+# at tt (run L7); two a branch on 67 released branches (run L11) made the
+# router route each of those nets again, through the queue's densest
+# rows.
+set x 0.0
+set y 0.0
+foreach entry $registers {
+    lassign [center [lindex $entry 0]] cx cy
+    set x [expr {$x + $cx / [llength $registers]}]
+    set y [expr {$y + $cy / [llength $registers]}]
 }
-puts "eco_patch: new scan enables on [dict size $enable_room] branches"
+set nearest [lindex [lsort -real -index 0 [lmap candidate $chain_flops {
+    list [distance [list $x $y] [lindex $candidate 1]] [[[lindex $candidate 0] findITerm SCE] getNet]
+}]] 0 1]
+if {$nearest eq "" || $nearest eq "NULL"} {
+    error "eco_patch.tcl: no released scan enable branch found"
+}
+set prefix [dict get $patch prefix]
+set enable_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] ${prefix}_scan_enable]
+set enable [odb::dbNet_create $block ${prefix}_scan_enable_out]
+[$enable_buffer findITerm A] connect $nearest
+[$enable_buffer findITerm X] connect $enable
+foreach entry $registers {
+    [[lindex $entry 0] findITerm SCE] connect $enable
+}
+$enable_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+$enable_buffer setPlacementStatus PLACED
+lappend added $enable_buffer
+dict set new_set [$enable_buffer getName] 1
+puts "eco_patch: [llength $registers] new scan enables on one new net from [$nearest getName]"
 
 # The new loads of a released net with less than 2.5 ns of setup slack hang
 # on a buffer of their own beside the net's driver, so that the released
@@ -580,6 +592,9 @@ foreach name [lsort -unique [concat $extra_nets [eco_route_pin_nets $block]]] {
         }
     }
 }
+set handle [open $::env(RESULTS_DIR)/eco_dead_diodes.txt w]
+puts $handle [join $dead_diodes \n]
+close $handle
 eco_route $block $changed $nets $::env(ECO_BASE)/6_1_fill.sdc
 
 # The antenna diodes of removed nets stay in place, unconnected, until the
