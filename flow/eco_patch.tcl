@@ -601,13 +601,15 @@ eco_route $block $changed $nets $::env(ECO_BASE)/6_1_fill.sdc
 # routing is done: the router's antenna repair names its diodes from the
 # first free ANTENNA_ number on and does not look again, so a gap in the
 # numbers stopped it with a crash once it needed more diodes than the gap
-# held. Their sites are filled again.
+# held. Their sites are filled again, and their numbers go to the patch's
+# own diodes.
 foreach name $emptied {
     odb::dbNet_destroy [$block findNet $name]
 }
 foreach name $dead_diodes {
     odb::dbInst_destroy [$block findInst $name]
 }
+eco_close_diode_gaps $block $before
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

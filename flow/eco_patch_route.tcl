@@ -141,3 +141,45 @@ proc eco_route_pin_nets {block} {
     }
     return $nets
 }
+
+# The repair names its diodes ANTENNA_<n> from the lowest free number on,
+# found once a session, and does not look again, so that a gap below the
+# highest number stops a later repair with a crash once the count reaches
+# a taken number (run L14's timing step, signal 11 in
+# RepairAntennas::setDiodeLoc, after the patch had removed 17 diodes). The
+# gaps take the names of the diodes added since the snapshot given,
+# highest numbers first.
+proc eco_close_diode_gaps {block before} {
+    set taken [dict create]
+    set own {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} continue
+        dict set taken $number $inst
+        if {![dict exists $before [$inst getName]]} {
+            lappend own $number
+        }
+    }
+    set own [lsort -integer -decreasing $own]
+    set renamed 0
+    set gaps 0
+    set top [expr {[dict size $taken] ? [tcl::mathfunc::max {*}[dict keys $taken]] : 0}]
+    for {set number 1} {$number < $top} {incr number} {
+        if {[dict exists $taken $number]} continue
+        if {![llength $own] || [lindex $own 0] <= $number} {
+            incr gaps
+            continue
+        }
+        set from [lindex $own 0]
+        set own [lrange $own 1 end]
+        set inst [dict get $taken $from]
+        $inst rename ANTENNA_$number
+        dict unset taken $from
+        dict set taken $number $inst
+        incr renamed
+        while {$top > 0 && ![dict exists $taken $top]} {
+            incr top -1
+        }
+    }
+    puts "eco: $renamed added diodes renamed into free ANTENNA_ numbers, $gaps numbers left free"
+    return $gaps
+}
