@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/eco_patch_route.tcl
 package require json
 
 read_db $::env(ECO_BASE)/6_final.odb
+# The platform's excluded cells stay excluded: repair_design here took
+# probec_p_8, whose VPWR shape on met5 joins no grid (run L14's report:
+# PSM-0069 on two such buffers)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -183,6 +187,10 @@ proc target {source} {
 }
 
 set before [eco_snapshot $block]
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 remove_fillers
 
 # New cells; registers become the scan flops of the same drive
@@ -517,7 +525,10 @@ puts "eco_patch: $buffers buffers between released nets and the new cells"
 # sized the new cones without wires (run L7: 4.8 ns of slew and 162 fF at
 # ss), and repairing them after routing changed 354 cells, which the router
 # had not settled after four passes (run L9). The released cells and nets
-# stay as they are, except the released cells on new nets.
+# stay as they are, except the released cells on new nets and the released
+# nets that new cells load: those may be buffered. A released inverter
+# drove three new gates that repair had sized up, 273 fF against 115 at ss
+# (run L14), where the released slack had called for no isolation buffer.
 estimate_parasitics -placement
 set free_insts $new_set
 foreach net [$block getNets] {
@@ -525,15 +536,19 @@ foreach net [$block getNets] {
         foreach iterm [$net getITerms] {
             dict set free_insts [[$iterm getInst] getName] 1
         }
-    } else {
+        continue
+    }
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_set [[$iterm getInst] getName]]} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
         $net setDoNotTouch 1
     }
 }
-foreach inst [$block getInsts] {
-    if {![dict exists $free_insts [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
+eco_free_loads $block $free_insts
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
@@ -564,13 +579,15 @@ close $handle
 # The global router starts only now, after the patch's edits. It routes
 # only the nets that change inside its session, so each new net is made
 # again there, under its own name, and takes the pins of the first, which
-# is renamed and left empty until the routing is done. Each released net
-# to be routed has a pin taken off and put back.
+# is renamed and left empty until the routing is done. The nets that
+# repair_design made count as new: left out, its 87 nets were not routed
+# at all (run L14's sign-off). Each released net to be routed has a pin
+# taken off and put back.
 global_route -start_incremental
 set emptied {}
 foreach net [$block getNets] {
-    if {![string match ${prefix}_* [$net getName]]} continue
     set name [$net getName]
+    if {![string match ${prefix}_* $name] && [dict exists $start_nets $name]} continue
     $net rename ${name}_emptied
     lappend emptied ${name}_emptied
     set iterms [$net getITerms]

@@ -183,3 +183,56 @@ proc eco_close_diode_gaps {block before} {
     puts "eco: $renamed added diodes renamed into free ANTENNA_ numbers, $gaps numbers left free"
     return $gaps
 }
+
+# Every cell outside free_insts becomes dont_touch, except the released
+# loads of a released net that is not dont_touch, so that repair can move
+# them behind a buffer (it stops with RSZ-3006 on a dont_touch load). A
+# cell that drives a net that is not dont_touch keeps its size; a released
+# net with such a cell among its loads becomes dont_touch.
+proc eco_free_loads {block free_insts} {
+    set drivers [dict create]
+    set grown {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set patch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+                if {[dict exists $free_insts [[$iterm getInst] getName]]} {
+                    set patch 1
+                }
+            }
+        }
+        if {!$patch} {
+            lappend grown $net
+        }
+    }
+    set loads [dict create]
+    foreach net $grown {
+        set names {}
+        set held 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![$iterm isInputSignal] || [dict exists $free_insts $name]} continue
+            if {[dict exists $drivers $name]} {
+                set held 1
+                break
+            }
+            lappend names $name
+        }
+        if {$held} {
+            $net setDoNotTouch 1
+            continue
+        }
+        foreach name $names {
+            dict set loads $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $free_insts $name] && ![dict exists $loads $name]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "eco: [llength $grown] released nets open to repair, [dict size $loads] of their released loads with them"
+}

@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/eco_patch_route.tcl
 set base $::env(ECO_BASE)
 read_db $base/6_1_fill.odb
+# The platform's excluded cells stay excluded: repair_design here took
+# probec_p_8, whose VPWR shape on met5 joins no grid (run L14's report:
+# PSM-0069 on two such buffers)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
@@ -38,9 +42,19 @@ foreach name $eco_cells {
     }
     dict set free_insts $name 1
 }
+set eco_sorted [lsort $eco_cells]
+# The patch's nets, and the nets that its cells drive (repair_design's in
+# the patch are named like released ones)
 foreach net [$block getNets] {
     if {[string match $::env(ECO_PREFIX)_* [$net getName]]} {
         dict set free_nets [$net getName] 1
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact -sorted $eco_sorted [[$iterm getInst] getName]] >= 0} {
+            dict set free_nets [$net getName] 1
+            break
+        }
     }
 }
 
@@ -52,14 +66,14 @@ dict for {name unused} $free_nets {
         dict set free_insts [[$iterm getInst] getName] 1
     }
 }
-foreach inst [$block getInsts] {
-    if {![dict exists $free_insts [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 foreach net [$block getNets] {
     if {![dict exists $free_nets [$net getName]]} {
         $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $free_insts [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
 
