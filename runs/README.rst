@@ -29,6 +29,8 @@ L6   whf_top 1.1  ECO, before     -6.36     -254.8    +0.02      n/r       0    
 L7   whf_top 1.1  ECO, sign-off   -0.496    n/r       +0.026     0         0    700 added, 272 removed
 L9   whf_top 1.1  ECO, routing    n/r       n/r       n/r        n/r       n/r  stopped at 3,995 violations
 L11  whf_top 1.1  ECO patch, DRT  n/r       n/r       n/r        n/r       7    633 cells added in the patch
+L14  whf_top 1.1  ECO, timing     +0.053    0         +0.006     n/r       0    637 cells in the patch, 87 nets unrouted
+L15  whf_top 1.1  ECO patch, DRT  n/r       n/r       n/r        n/r       0    671 cells and 145 diodes in the patch
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
@@ -47,7 +49,13 @@ the timing of the routed patch before repair, on parasitics extracted as
 sign-off extracts them, and L7's are ``signoff run`` figures (hold at
 ff_n40C_1v95). L9 was stopped in its timing step's routing, and L11's DRC
 is the count at which its router after antenna repair stood from its 22nd
-pass until it was stopped in its 46th (flow b6a87f6, 6 threads). P4 was signed
+pass until it was stopped in its 46th (flow b6a87f6, 6 threads). L14 (flow
+01ad62a, 8 threads) is ``signoff run --only timing,electrical,clocks`` on
+its final database, in a folder of its own; its parasitics check failed
+on 87 unrouted nets, so its slacks miss those nets' wires. L15's row is
+its patch step (flow 081f61f, 8 threads); the DRC column of L11, L14
+and L15 is the router's own count. L15's timing step was still routing
+when this record was written. P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -70,7 +78,7 @@ Records
   sign-off extracts them, which closed the last setup and clock slew
   misses (T8a, T8), and the clean sign-off run (T8).
 - ``top_limit_eco.rst``: release 1.1's record limit as a functional ECO on
-  release 1.0's top, from the netlist comparison to sign-off (L1 to L11),
+  release 1.0's top, from the netlist comparison to sign-off (L1 to L15),
   what the bound on rerouted nets counts, and the first clean ``make
   signoff`` of both releases.
 

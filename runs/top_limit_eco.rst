@@ -1,5 +1,5 @@
-Release 1.1: the record limit as an ECO on the released top (L1 to L11)
-=======================================================================
+Release 1.1: the record limit as an ECO on the released top (L1 to L15)
+========================================================================
 
 The record limit (interface specification, section Record limit) changes
 the top's decoder, accept conversion, accept queue and readout scan. We
@@ -82,6 +82,18 @@ L10    clock leaves and scan enables spread,         patch 774 cells, 1,048 nets
        repair_design in the patch before routing     violations after 5 passes: stopped for L11
 L11    isolation buffers only on released nets       patch 633 cells, 907 nets, routed to 0 in 32
        under 2.5 ns of slack (145 to 9)              passes (80 minutes); see below
+L12    detailed routing in rounds of 24 passes,      L11's patch; 65 violations after 14 passes
+       the nets of leftover violations routed        (about 70 minutes): stopped for L14
+       again; 8 threads from here on
+L13    L12 with antenna repair on the global         39 violations on new nets, 92 diodes, no cell
+       routes ahead of the detailed router           moved; 961 violations after 9 passes: stopped
+L14    L13 with the new registers' scan enables      patch 637 cells, 845 nets, routed to 0 in 16
+       on one new net                                passes (17 minutes); see below
+L15    L14 with the platform's excluded cells        patch 671 cells, 879 nets, routed to 0 in 11
+                                                     passes; see below
+       excluded, repair_design's nets routed, and
+       released nets that new cells load open to
+       repair_design
 =====  ============================================  =================================================
 
 L1. The router reroutes released nets in the tiles it works on. One of
@@ -266,6 +278,80 @@ routing step already does for a pin without an access point (DRT-1231);
 that, and antenna repair on the global routes ahead of the detailed router
 (each round after it costs a whole pass of the router, 2,409 violations to
 clear here), are the next steps.
+
+L12 to L14. L12 ran L11's patch again with the detailed router in rounds
+(commit dbe4b17): at most 24 passes a round, after which the nets named
+in the violations left lose their wires and are routed again, in two more
+rounds at most. The database after global routing was kept, and the
+router's report after its first two passes was written from it in a
+session of its own: 3,078 violations, 1,590 of them in one 100 um square
+of the accept queue (x 400 to 500 um, y 1,200 to 1,300 um), where cells
+cover 65 to 78% of the area against 20 to 35% a few rows below. The nets
+in most violations were released nets that the patch had given new
+pins and whose wires it had destroyed: branches of the scan-enable tree
+with 24 to 39 pins and two new scan enables each, and the queue's entry
+enables. On the same database, antenna repair on the global routes,
+with the released nets' detailed wires, found 39 violations, all on new
+nets, and put 92 diodes beside their gates without moving a cell; with a
+ratio margin of 30% and five rounds it put 922 of 1,070 diodes on
+released nets instead, so the flow repairs once, without a margin. L13
+added that repair ahead of the detailed router. Neither converged faster
+than L11 (L12 at 65 violations after 14 passes, L13 at 961 after 9), and
+both were stopped when L14's patch had routed.
+
+L14 gives the 133 new registers' scan enables one new net, driven by a
+buffer on the released scan-enable branch nearest to their centre, and
+leaves its tree to ``repair_design``; scan enable is held by case
+analysis in both modes, so only its slew and load count. One released
+net gains a pin where 67 did. The patch then changed 637 cells with 845
+nets to route, antenna repair on the global routes found 41 violations
+(100 diodes), and the router reached 0 violations in 16 passes and 17
+minutes (6,546 at the first). The antenna rounds after it found 10, 1 and
+0 violations, and the router cleared each round in at most 8 passes.
+
+L14's timing step then crashed in its second antenna repair (signal 11
+in ``RepairAntennas::setDiodeLoc``): the patch had removed 17 dead diodes,
+and the repair numbers its diodes from the lowest free ``ANTENNA_``
+number on without looking again. The patch now gives those numbers to its
+own diodes (commit 01ad62a; L14's patch database was renamed in a session
+of its own with the same procedure, 17 diodes, no number left free). The
+timing step then ran through (setup +0.05 ns before routing, 91 cells
+changed, routed to 0 in 8 passes), but the final report stopped on
+PSM-0069: two buffers that ``repair_design`` had placed in the patch were
+``probec_p_8``, a probe cell that the platform excludes and whose supply
+shape on met5 joins no grid; the ECO's sessions had not read the
+platform's list of excluded cells. Sign-off's timing, electrical and
+clock checks on L14's database, run on their own, gave setup +0.053 ns at
+ss and hold +0.006 ns, and the clock slew passed, but 87 nets had no
+parasitics: ``repair_design``'s nets in the patch, made before the global
+router's incremental session, had no guides and were never routed. A
+released inverter (``u_readout/u_scan/_2143_``) also drove three new
+gates that repair had sized up, 273 fF against 115 fF at ss, with no
+isolation buffer since its released slack was over 2.5 ns.
+
+L15 (commit 081f61f, 8 threads) reads the platform's list of excluded
+cells in both ECO steps, makes the nets that ``repair_design`` adds in the
+patch again inside the global router's session, as it does the patch's
+own, and opens the released nets that new cells load to
+``repair_design``, with their released loads but not their drivers (183
+nets, 635 loads; a released net with a load that drives an open net stays
+closed, since repair stopped with RSZ-3006 on such a load). In the patch,
+``repair_design`` found 165 slew and 24 capacitance violations, resized
+151 new cells and inserted 123 buffers; 671 cells changed with 879 nets to
+route. Antenna repair on the global routes found 52 violations (113
+diodes), the router reached 0 in 11 passes (7,447 at the first), and the
+antenna rounds after it found 11 (25 diodes), 3 (7 diodes) and 0
+violations, each cleared by the router. The patch alone thus adds 816
+cells, over the bound of 800: 145 of them are antenna diodes, 123 are
+``repair_design``'s buffers. In the timing step, setup stood at -2.75 ns
+at ss before repair, ``repair_design`` found 87 slew violations and 1
+capacitance violation (83 cells resized, 7 buffers), setup repair resized
+12 cells, and the estimate before routing was +0.01 ns setup and +0.03 ns
+hold; 101 cells changed with 230 nets to route, antenna repair on the
+global routes found 5 violations (7 diodes), and the router started at
+4,610 violations, 2,080 after three passes.
+The timing step was still routing at this landing, so L15 has no
+sign-off figures yet.
 
 Rerouted nets
 -------------
