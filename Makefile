@@ -108,7 +108,7 @@ abstract-hitfind: $(VIEWS_AFTER)-hitfind
 # Top
 synth-top: kit abstract-hitfind
 	$(STAGE) $(TOP)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
-	    $(TOP_RTL) constraints/whf_top.sdc flow/whf_top/flow.sdc flow/scan_replace.tcl \
+	    $(TOP_RTL) constraints/whf_top.sdc flow/whf_top/flow.sdc flow/scan_replace.tcl flow/whf_top/hardened.tcl \
 	    $(KIT)/kit.sha256 $(HF)/abstract.sha256 $(TOP_FLOW) -- \
 	    $(MAKE) --no-print-directory do-synth-top
 
@@ -201,139 +201,18 @@ do-eco2-top:
 	    ECO_BASE=$(PROJECT)/$(TOP_CLOCK) ECO_RC=$(PROJECT)/$(TOP_RC)/timing
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
-# Release 1.1: the record limit, a functional ECO on release 1.0's final
-# top. The patch in eco/ is applied to a copy of the RTL, model, cases and
-# bench in build/eco/src, which the ECO's design file names. The patched
-# top is synthesized as 1.0's was, its changed cones are found against
-# 1.0's synthesized netlist (flow/eco_diff.py) and copied into 1.0's final
-# database, and its timing is repaired on sign-off's extraction.
-ECO_PATCH = eco/record_limit.patch
-ECO_SRC = build/eco/src
-LIMIT_RESULTS = $(TOP)/orfs/results/sky130hd/whf_top/limit
-TOP_LIMIT_PATCH = $(TOP)/orfs/results/sky130hd/whf_top/limit_patch
-TOP_LIMIT = $(TOP)/orfs/results/sky130hd/whf_top/limit_eco
-LIMIT_DIFF = $(TOP)/limit_diff
-LIMIT_RC = $(TOP)/limit_rc
-TOP_LIMIT_FIRST = $(TOP)/orfs/results/sky130hd/whf_top/limit_timing
-LIMIT_RC_FIRST = $(TOP)/limit_rc_first
-LIMIT_ROUTE_PINS = flow/whf_top/limit_route_pins.txt
-LIMIT_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/whf_top/config.mk \
-    VERILOG_FILES="$(addprefix $(PROJECT)/$(ECO_SRC)/,$(TOP_RTL))"
-ECO_COPIED = design.json $(shell find rtl model tests tb -type f -not -path "*/__pycache__/*" | sort)
-
-.PHONY: eco-src synth-limit eco-limit-patch eco-limit do-eco-src do-synth-limit do-eco-limit-patch do-eco-limit
-eco-src:
-	$(STAGE) build/eco/src.sha256 $(ECO_SRC)/design.json $(ECO_PATCH) $(ECO_COPIED) -- \
-	    $(MAKE) --no-print-directory do-eco-src
-
-do-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tests tb design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-
-# Only the patched RTL counts, so that a change to the tests alone leaves
-# the ECO's layout as it is
-synth-limit: eco-src
-	$(STAGE) $(TOP)/limit_synth.sha256 $(LIMIT_RESULTS)/1_2_yosys.v $(addprefix $(ECO_SRC)/,$(TOP_RTL)) \
-	    constraints/whf_top.sdc flow/whf_top/flow.sdc $(TOP_FLOW) -- \
-	    $(MAKE) --no-print-directory do-synth-limit
-
-do-synth-limit:
-	$(LIMIT_ORFS) FLOW_VARIANT=limit do-yosys-canonicalize do-yosys
-	$(UNSIGN) $(LIMIT_RESULTS)/1_2_yosys.v
-
-# The patch in the released top, placed and routed; then its timing, on
-# the parasitics of that layout
-eco-limit-patch: eco2-top synth-limit
-	$(STAGE) $(TOP)/limit_patch.sha256 $(TOP_LIMIT_PATCH)/6_1_fill.odb $(TOP)/eco2.sha256 $(TOP)/limit_synth.sha256 \
-	    flow/eco_diff.py flow/eco_patch.tcl flow/eco_patch_route.tcl flow/eco_route.tcl flow/padding.tcl \
-	    $(LIMIT_ROUTE_PINS) $(TOP_FLOW) -- \
-	    $(MAKE) --no-print-directory do-eco-limit-patch
-
-do-eco-limit-patch:
-	rm -rf $(LIMIT_DIFF) $(TOP_LIMIT_PATCH)
-	mkdir -p $(LIMIT_DIFF) $(TOP_LIMIT_PATCH)
-	$(PYTHON) flow/eco_diff.py $(TOP_RESULTS)/1_2_yosys.v $(LIMIT_RESULTS)/1_2_yosys.v --top whf_top \
-	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(KIT)/$(SRAM).lef \
-	    --lef $(HF)/whf_hitfind.lef --lib $(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	    --prefix limit_eco --out $(LIMIT_DIFF) | tee $(LIMIT_DIFF)/eco_diff.log
-	$(call limit_pass,limit_patch,eco_patch.tcl,5_7_eco_patch,ECO_BASE=$(PROJECT)/$(TOP_ECO2) \
-	    ECO_PATCH=$(PROJECT)/$(LIMIT_DIFF)/patch.json)
-
-eco-limit: eco-limit-patch
-	$(STAGE) $(TOP)/limit_eco.sha256 $(TOP_LIMIT)/6_final.gds $(TOP)/limit_patch.sha256 flow/extract.tcl \
-	    flow/eco_patch_timing.tcl flow/eco_patch_route.tcl flow/eco_route.tcl flow/eco_frozen.py flow/padding.tcl \
-	    $(LIMIT_ROUTE_PINS) $(TOP_FLOW) -- \
-	    $(MAKE) --no-print-directory do-eco-limit
-
-# Two timing passes, each on parasitics extracted from the routed database
-# before it: the routing of the first pass's changes took setup from +0.04
-# to -0.07 ns at ss (run L17), and the second pass repairs what is left (it
-# routes nothing when it changes nothing)
-do-eco-limit:
-	rm -rf $(TOP_LIMIT) $(LIMIT_RC) $(TOP_LIMIT_FIRST) $(LIMIT_RC_FIRST)
-	mkdir -p $(TOP_LIMIT) $(TOP_LIMIT_FIRST)
-	$(call extract_corners,$(TOP_LIMIT_PATCH)/6_1_fill.odb,$(LIMIT_RC_FIRST),max:ss min:ff)
-	$(call limit_pass,limit_timing,eco_patch_timing.tcl,5_8_eco_timing,ECO_BASE=$(PROJECT)/$(TOP_LIMIT_PATCH) \
-	    ECO_RC=$(PROJECT)/$(LIMIT_RC_FIRST) ECO_CELLS=$(PROJECT)/$(TOP_LIMIT_PATCH)/eco_cells.txt ECO_PREFIX=limit_eco)
-	$(call extract_corners,$(TOP_LIMIT_FIRST)/6_1_fill.odb,$(LIMIT_RC),max:ss min:ff)
-	$(call limit_pass,limit_eco,eco_patch_timing.tcl,5_9_eco_timing,ECO_BASE=$(PROJECT)/$(TOP_LIMIT_FIRST) \
-	    ECO_RC=$(PROJECT)/$(LIMIT_RC) ECO_CELLS=$(PROJECT)/$(TOP_LIMIT_FIRST)/eco_cells.txt ECO_PREFIX=limit_eco)
-	$(TOP_ORFS) FLOW_VARIANT=limit_eco do-6_report do-gds
-	$(PYTHON) flow/eco_frozen.py --start $(TOP_ECO2)/6_final.odb --patch $(LIMIT_DIFF)/patch.json \
-	    --removed $(TOP_LIMIT_PATCH)/eco_removed.txt > $(TOP_LIMIT)/frozen.toml
-
-# One routing step of the ECO (variant, script, log stem, settings). A pin
-# that the router finds without an access point stops it; the step then
-# runs again with that pin's net routed from the start, at most twice.
-define limit_pass
-	for pass in 1 2 3; do \
-	    rm -f $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt; \
-	    $(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/$(2) RUN_LOG_NAME_STEM=$(3) $(4) \
-	        ECO_ROUTE_PINS="$(PROJECT)/$(LIMIT_ROUTE_PINS) $(PROJECT)/$(LIMIT_DIFF)/route_pins.txt" && break; \
-	    test $$pass -lt 3 && test -s $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt || exit 1; \
-	    cat $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt >> $(LIMIT_DIFF)/route_pins.txt; \
-	done
-endef
-
-# Sign-off of release 1.1's top, and the project's own checks on it: the
-# checks read the ECO's sign-off run in place of the released top's
-LIMIT_SIGNOFF = $(BUILD)/signoff-limit
-.PHONY: signoff-limit checks-limit xcheck-limit
-# The committed [frozen] table must be the one that the ECO's build writes
-signoff-limit: eco-limit
-	diff -u signoff/whf_top_limit.frozen.toml $(TOP_LIMIT)/frozen.toml
-	signoff run signoff/whf_top_limit.toml --out $(BUILD)/signoff/whf_top_limit -j $(NUM_CORES) $(SIGNOFF_ARGS)
-
-checks-limit: xcheck-limit
-	mkdir -p $(LIMIT_SIGNOFF)
-	ln -sfn ../signoff/whf_top_limit $(LIMIT_SIGNOFF)/whf_top
-	ln -sfn ../signoff/whf_hitfind $(LIMIT_SIGNOFF)/whf_hitfind
-	@failed=0; \
-	for step in flat-timing bank-paths port-skew xcheck-netlist scan-shift bank-latency; do \
-	    echo "=== $$step (release 1.1)"; \
-	    $(MAKE) --no-print-directory $$step SIGNOFF_OUT=$(LIMIT_SIGNOFF) CHECKS=$(BUILD)/checks-limit \
-	        || failed=$$((failed + 1)); \
-	done; \
-	test $$failed -eq 0
-
-# The four-state reset check on release 1.1's RTL, from its patched copy
-xcheck-limit: eco-src
-	cd $(ECO_SRC) && XCHECK_OUT=$(PROJECT)/$(BUILD)/checks-limit/xcheck tests/xcheck/run.sh
-
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off
 # runs, the hand-off views and the project's own checks. Up to three steps
 # run side by side, each as soon as the steps it reads have ended; the flow
 # steps keep 8 threads, so that their results repeat, and the others take 4.
 # A failed step does not stop the others. Each step's output is in
 # build/signoff-steps, and the closing line counts the steps.
-SIGNOFF_STEPS = flow-hitfind flow-top flow-limit signoff-hitfind signoff-top signoff-limit handoff-check \
+SIGNOFF_STEPS = flow-hitfind flow-top signoff-hitfind signoff-top handoff-check \
     pin-table-check routed-bad-inputs flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
-    utilization bank-latency clock-latency checks-limit
+    utilization bank-latency clock-latency
 SIGNOFF_LOG = $(BUILD)/signoff-steps
 step_status = $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .status,$(1)))
-.PHONY: signoff signoff-hitfind signoff-top flow-hitfind flow-top flow-limit
+.PHONY: signoff signoff-hitfind signoff-top flow-hitfind flow-top
 signoff:
 	@rm -rf $(SIGNOFF_LOG)
 	@mkdir -p $(SIGNOFF_LOG)
@@ -362,23 +241,17 @@ $(SIGNOFF_LOG)/%.status:
 	echo $$? > $@; \
 	echo "$*: exit $$(cat $@) after $$(( $$(date +%s) - start )) s"
 
-# What each step reads. Release 1.1's sign-off waits for 1.0's, whose run
-# ends well before the ECO is built, so that the two never record at once,
-# and its checks wait for 1.0's bank latency, since the probe has one
-# output folder.
+# What each step reads
 $(call step_status,flow-top signoff-hitfind pin-table-check): $(call step_status,flow-hitfind)
-$(call step_status,flow-limit utilization): $(call step_status,flow-top)
+$(call step_status,utilization): $(call step_status,flow-top)
 $(call step_status,signoff-top): $(call step_status,flow-top signoff-hitfind)
-$(call step_status,signoff-limit): $(call step_status,flow-limit signoff-top)
 $(call step_status,flat-timing bank-paths xcheck-netlist scan-shift port-skew bank-latency clock-latency): \
     $(call step_status,signoff-top)
-$(call step_status,handoff-check): $(call step_status,signoff-top signoff-limit)
+$(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
-$(call step_status,checks-limit): $(call step_status,signoff-limit bank-latency)
 
 flow-hitfind: abstract-hitfind
 flow-top: eco2-top
-flow-limit: eco-limit
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -433,7 +306,7 @@ do-abstract-hitfind:
 	$(PYTHON) flow/antenna_lef.py $(HF_RESULTS)/whf_hitfind.lef $(HF)/whf_hitfind.lef
 
 do-synth-top:
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) MACRO_LIBS_SLOW='$$(MACRO_LIBS_SYNTH)' do-yosys-canonicalize do-yosys
 	$(UNSIGN) $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) do-1_synth
 
@@ -498,10 +371,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco2-top eco-limit
+pictures-routed: final-hitfind eco2-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
 	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO2)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_LIMIT)/6_final.gds -rd png=$(TOP)/limit_routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png
@@ -519,7 +391,7 @@ route-probe: place-hitfind place-top
 	    $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
 
 # Reference model, cases, bench and probe
-.PHONY: model-test cases cases-check bench probe
+.PHONY: model-test cases cases-check bench bench-wires probe
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -534,8 +406,12 @@ cases-check:
 	cd $(BUILD)/cases-check && $(PYTHON) tests/cases/generate.py > /dev/null
 	diff -r -q -x '__pycache__' tests/cases $(BUILD)/cases-check/tests/cases
 
-bench:
+bench: bench-wires
 	tb/run_bench.sh
+
+# The top built with WIRES = 10 (40 wires)
+bench-wires:
+	BENCH_OUT=$(BUILD)/bench_wires tb/run_wires.sh
 
 probe:
 	tests/probe/run.sh workload conflict
@@ -567,14 +443,14 @@ routed-bad-inputs: handoff
 	done; \
 	if [ $$failed -eq 0 ]; then echo "ROUTED BAD INPUTS PASS"; else echo "ROUTED BAD INPUTS FAIL"; exit 1; fi
 
-# CI: function sign-off of both levels, the partition flow through global
-# placement, the early constraint checks and the floorplan script. CI builds
-# in a folder of its own, with the partition's views taken from placement,
-# so that it stops at the top's placement. The function checks and the flow
-# run side by side in two lanes, each step's output in build/ci/logs; the
-# closing line counts the steps.
-CI_FUNCTION = model-test cases-check model-test-limit cases-check-limit ci-signoff-top ci-signoff-hitfind ci-signoff-limit \
-    probe xcheck checks-bad-inputs
+# CI: function sign-off of both levels, the bench at WIRES = 10, the
+# partition flow through global placement, the early constraint checks and
+# the floorplan script. CI builds in a folder of its own, with the
+# partition's views taken from placement, so that it stops at the top's
+# placement. The function checks and the flow run side by side in two
+# lanes, each step's output in build/ci/logs; the closing line counts the
+# steps.
+CI_FUNCTION = model-test cases-check ci-signoff-top ci-signoff-hitfind bench-wires probe xcheck checks-bad-inputs
 CI_FLOW = ci-flow early check-floorplan
 CI_LOGS = $(BUILD)/ci/logs
 .PHONY: ci ci-lane ci-signoff-top ci-signoff-hitfind
@@ -606,19 +482,3 @@ ci-signoff-top:
 
 ci-signoff-hitfind:
 	signoff run signoff/whf_hitfind.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/whf_hitfind.ci-function
-
-# Release 1.1's model tests, and its cases against its own generator
-.PHONY: model-test-limit cases-check-limit
-model-test-limit: eco-src
-	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s model
-
-cases-check-limit: eco-src
-	rm -rf $(BUILD)/cases-check-limit
-	mkdir -p $(BUILD)/cases-check-limit
-	cp -r $(ECO_SRC)/model $(ECO_SRC)/tests $(BUILD)/cases-check-limit/
-	cd $(BUILD)/cases-check-limit && $(PYTHON) tests/cases/generate.py > /dev/null
-	diff -r -q -x '__pycache__' $(ECO_SRC)/tests/cases $(BUILD)/cases-check-limit/tests/cases
-
-# Release 1.1's RTL and bench, from the patched copy
-ci-signoff-limit: eco-src
-	signoff run signoff/whf_top_limit.toml --only lock,design,bench --out $(BUILD)/signoff/whf_top_limit.ci

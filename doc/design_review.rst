@@ -8,9 +8,11 @@ the plan or the interface specification, and the test or run that covers
 it. Rows R1 to R11 come from the first round on the architecture, rows S1
 to S6 from a second round on the plan, and rows C1 to C8 from a review of
 the rewritten clock tree (the plan's "Clock tree" section) after the
-first routed top, and rows L1 to L8 from a review of the record limit of
+first routed top, rows L1 to L8 from a review of the record limit of
 release 1.1 (interface specification, section Record limit; plan, section
-Record limit). A bench run named below is one of the eleven runs of the
+Record limit), and rows A1 to A8 from a review of the readout's start
+points and the flags that replace folded ages (plan, sections Readout
+start points and Ages and marks). A bench run named below is one of the eleven runs of the
 bench, which passed on the RTL and on the final netlists in the sign-off
 run T8 (its bench and gate-level checks); runs P1 to T8 are those of the
 run records (Runs).
@@ -189,3 +191,43 @@ run records (Runs).
      - low
      - The plan now says that every new flop is a scan flop stitched into the chain of its region, and that the new flops are new sinks of existing leaf nets.
      - Scan shift simulation of all eight chains and sign-off's frozen clock tree check on the ECO's layout.
+   * - A1
+     - The first ring start point is taken before a late hit of the window reaches its ring, so the scan never reads that hit.
+     - high
+     - The point is taken in the cycle the event becomes ready, ``tcount`` past the window end by 128 cycles, which bounds the delay from the pins to a ring (about 63 cycles in the worst case of the plan). An entry written later has a time after the window end.
+     - Bench runs ``nocontention``, ``workload`` and ``readout`` (accepts right behind their hits); the probe testbench reports the longest delay from the pins to a ring.
+   * - A2
+     - Writes between the start point and the ring's scan move the overwrite test's reference: an entry counted from the current newest entry is deeper than the scan thinks.
+     - high
+     - The scan starts its depth count at the number of writes since the start point, taken from the ring's current pointer, so the depth of every read is counted from the current newest entry as before, and the fill count of the ring bounds the reads as before.
+     - Bench run ``readout`` (a full ring read back while a neighbor is written every 12 cycles).
+   * - A3
+     - A ring written 64 times or more between the start point and the scan has a pointer that has come round, and the writes since the point count modulo 64.
+     - medium
+     - The scan then reads up to 64 entries, all newer than the window, and skips them; the window's entries of that ring were overwritten in any case. The plan states the bound on such a ring's cost and when it occurs (a wait of some 8,000 cycles at 0.25 hits a cycle).
+     - None.
+   * - A4
+     - The sweep empties a ring between the start point and the scan, and a later write makes its fill count smaller than the writes since the point.
+     - low
+     - A ring whose fill count is not above the writes since the point is skipped. A ring is swept only when its newest entry is more than 2^16 cycles old, so either every entry of the ring lies before the window, or the window start is over 2^15 cycles old and the event ends with ``data lost``.
+     - None beyond the data-lost cases of run ``stall``.
+   * - A5
+     - An event that waited more than 2^17 cycles looks as if its window lay in the future, and one that waited 2^18 cycles matches hits that are 2^18 cycles newer than its window (issue cases of section 1).
+     - high
+     - Ready and the window start's 2^15 age are flags judged in every cycle from the accept on, in the queue and in the scan, and a ring whose first read waits for room is judged again up to that read.
+     - Bench run ``stall`` (both cases).
+   * - A6
+     - A bunch-counter mark 2^17 cycles old or more folds in the 18-bit tests of the segment compare and of the accept conversion, which then take the previous mark.
+     - medium
+     - The time base flags a mark 2^16 cycles old or more, and both units take the current mark while the flag is set.
+     - Bench run ``marks`` (both cases).
+   * - A7
+     - After one legal stall the readout never catches up at a load that it sustained before (issue case of section 2).
+     - high
+     - The start points make an event's cost independent of its wait.
+     - Bench run ``recover``.
+   * - A8
+     - The points cost about 1,730 flops and a 192-bit head multiplexer.
+     - low
+     - Each entry's points sit behind their own clock gate, which opens once per accept. The top's cell count after synthesis stays within the size check's bar.
+     - Run records: the synthesis of the new layout.

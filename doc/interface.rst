@@ -8,12 +8,16 @@ hit lines up in time with the newest hit of a neighbor wire, and reads out
 the hits that match a level-1 accept. This page defines everything that can
 be seen at the ports of ``whf_top`` and of the hit-finder partition
 ``whf_hitfind``, to the bit and, where it matters, to the cycle. The
-floorplan, clocking and the derivation of the sizes are in the plan
-(doc/plan.rst).
+floorplan, clocking and the derivation of the sizes are in the Platte-WHF
+plan.
 
 The design has one clock and one reset. ``WIRES`` is the number of wires per
 partition (8). Wire ``w`` of the top is wire ``w mod WIRES`` of partition
-``w / WIRES``. All sizes below are given for ``WIRES = 8``.
+``w / WIRES``. All sizes below are given for ``WIRES = 8``. With another
+``WIRES``, the wire count 32 becomes ``4 x WIRES`` (wire numbers,
+configuration addresses ``0x000 + w`` and the last wire's missing right
+neighbor), and a ring holds ``floor(256 / (WIRES / 2))`` entries (51 at
+``WIRES = 10``), starting at that depth times ``w / 8``.
 
 Cycle numbering
 ---------------
@@ -134,7 +138,8 @@ The hit finder of each wire has this state, all cleared by reset:
 ``charge``, ``t0`` (the open hit's time), ``pile``, ``armed``, ``ymin``,
 ``seen`` (a hit was opened since ``y`` last rose above threshold) and
 ``above`` (the previous sample's ``a``, reset to 1). For each sample ``n``,
-with ``en`` the wire's enable and ``rmin`` the rise minimum:
+with ``en`` the wire's enable and ``rmin`` the rise minimum (every rule
+reads the state as it was before sample ``n``):
 
 1. ``cross = a[n] and not above``.
 2. ``rise = en and armed and a[n] and d1[n] > 0 and y[n] - ymin >= rmin``.
@@ -256,7 +261,8 @@ ring is full.
 Each bank has a round-robin arbiter that grants one of the partitions whose
 head record targets it, per cycle, starting after the partition it granted
 last. Up to four records, one per partition, are written in one cycle when
-they target different banks. The written records of one cycle are ordered
+they target different banks. This is the peak rate. The rate that the
+block sustains without drops is not specified. The written records of one cycle are ordered
 by partition number, and the cycles in order, which gives every accepted
 write its place in one total order (the write order). Writes of one wire
 keep the order in which its partition sent them. Every bank's port 0 takes
@@ -316,8 +322,11 @@ A bunch-counter reset (fast command 1) sent in cycle ``c`` makes ``c`` the
 current mark and the old current mark the previous one. Both marks are 0
 after reset. A time ``t`` leaves the block as the low 12 bits of ``t - m``,
 where ``m`` is the mark in force at ``t``: the current mark when ``t`` is not
-before it, else the previous mark. A hit sent before a bunch-counter reset
-and read out after it is expressed against the event's mark (see below).
+before it, else the previous mark. The mark in force at a time after the
+latest bunch-counter reset is that reset's mark, however long ago it came.
+Only these two marks are kept, so a time before both is expressed against
+the previous mark. A hit sent before a bunch-counter reset and read out
+after it is expressed against the event's mark (see below).
 
 Fast commands and configuration
 -------------------------------
@@ -345,17 +354,17 @@ or by a gap can never misplace a later write.
 
 Configuration registers (12-bit address, 12-bit data):
 
-=====================  ===========================================  ==================
-address                contents                                     reset value
-=====================  ===========================================  ==================
-0x000 + w (w < 32)     wire ``w``: [11] enable, [9:0] threshold      enable 1, 40
-0x040 + p (p < 4)      partition ``p``: [2:0] pedestal constant k    4
-0x044                  [9:0] rise minimum (every partition)         8
-0x050                  [4:0] segment window                         4
-0x051                  [11:0] readout offset                        64
-0x052                  [11:0] readout width                         32
-0x053                  [11:0] record limit                          4095
-=====================  ===========================================  ==================
+=========================  ===========================================  ==================
+address                    contents                                     reset value
+=========================  ===========================================  ==================
+0x000 + w (w < 4 x WIRES)  wire ``w``: [11] enable, [9:0] threshold     enable 1, 40
+0x040 + p (p < 4)          partition ``p``: [2:0] pedestal constant k   4
+0x044                      [9:0] rise minimum (every partition)         8
+0x050                      [4:0] segment window                         4
+0x051                      [11:0] readout offset                        64
+0x052                      [11:0] readout width                         32
+0x053                      [11:0] record limit                          4095
+=========================  ===========================================  ==================
 
 Other addresses and bits are ignored. A write takes effect within 8 cycles
 of its data word.
@@ -378,19 +387,24 @@ width in force at the accept. The record limit in force at the accept is
 the event's limit (see Record limit below).
 
 Up to 8 accepts wait in a queue behind the event being read out. An accept
-that finds the queue full is lost; the next trailer sets its ``accept lost``
-flag.
+counts as waiting until its readout starts. An accept that finds the queue
+full is lost; the next trailer sets its ``accept lost`` flag.
 
 An event is read out only once ``tcount`` has passed the end of its window
 by 128 cycles, the bound on the delay from the pins to a ring (see the
-plan), so that every hit of its window has been written. Its words are, in
-this order:
+plan), so that every hit of its window has been written. From that cycle on
+the event is ready, however long it then waits. A ring's newest entry in
+that cycle is the ring's start point for the event: every entry written
+later is newer than the window, so the scan never reads it, and the time
+that an event takes does not grow with its wait. Its words are, in this
+order:
 
 1. a header,
-2. the records of rings 0 to 31 in turn: each ring is read from its newest
-   entry backwards, a record is sent when its time lies in the window,
+2. the records of rings 0 to 31 in turn: each ring is read backwards from
+   its start point, a record is sent when its time lies in the window,
    newer records are skipped, and the ring ends at its first record older
-   than the window start or when its fill count is used up,
+   than the window start or when the entries that the ring held at its
+   start point are used up,
 3. a trailer.
 
 Readout words:
@@ -410,9 +424,10 @@ Wire value 63 marks headers and trailers. The trailer flags are:
 - ring overwritten: a ring of this event was overwritten under the scan
   (writes had reached the entry about to be read), and that ring ended there;
 - data lost: the window start was 2^15 or more cycles old when a ring of
-  this event was about to be read, so the search ended there (the rings
-  that follow are not read). The same holds when the event starts, unless
-  its record limit is 0 (see Record limit).
+  this event was about to be read (up to the cycle its first read is
+  issued), so the search ended there (the rings that follow are not read).
+  The same holds when the event starts, unless its record limit is 0 (see
+  Record limit). The age is the true age, however long the event waited.
 - cut: the event reached its record limit and its scan ended there.
 
 Release 1.0 has no record limit, and its trailer carries the event
@@ -481,7 +496,7 @@ case                                             outcome
 two partitions' records for one bank in a cycle  one is written, round robin; the other waits in its input buffer
 lookup of a ring written in the same cycle       sees the write when it comes from a lower partition, else not
 lookup against a later write to its ring         does not see it (pointer taken at the lookup's write)
-readout scan of a ring that is being written     entries written after the ring's scan began are not read; an overwritten entry ends the ring and sets its flag
+readout scan of a ring that is being written     entries written after the event became ready are not read; an overwritten entry ends the ring and sets its flag
 bank port 0: write, lookup and readout read      write first, then lookup, then readout (readout first after 8 cycles of waiting)
 bank port 1: lookup and readout read             lookup first, readout after 8 cycles of waiting
 level-1 accept and event-counter reset together  the counter reset acts first

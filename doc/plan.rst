@@ -35,9 +35,9 @@ banks. Each bank has its own round-robin arbiter, so up to four records are
 written in one cycle when they go to different banks. For every write, the
 segment builder looks up the newest entry of both neighbor rings and
 compares times. The readout engine waits until the window of a level-1
-accept is complete in the rings, then reads every ring from its newest
-entry backwards and sends the matching records between a header and a
-trailer.
+accept is complete in the rings, notes where each ring stands at that
+moment, then reads every ring backwards from there and sends the matching
+records between a header and a trailer.
 
 Partition pipeline
 ------------------
@@ -363,16 +363,15 @@ cells. In ``shift`` the period is 50 ns and each level takes half of it,
 ``rst_n``. The budgets of every pin, with its place on the partition's
 edge, are listed in the partition pin table (whf_hitfind pins).
 
-Record limit (release 1.1)
---------------------------
+Record limit
+------------
 
 A wide window that catches a burst can hold up to 2,048 records, about
 2,000 cycles of readout, while the queue behind it holds only eight
 accepts. Release 1.1 adds a record limit per event (configuration register
 0x053, interface specification, section Record limit). A cut event sends
-at most ``L + 2`` words. Its scan still spends one read on each skipped
-record newer than the window and one cycle on each ring start before the
-cut, as in release 1.0.
+at most ``L + 2`` words. Its scan still spends a cycle on each ring start
+before the cut, and reads as described under Readout start points.
 
 The limit follows the offset and width through the readout. The decoder
 holds the register, the accept conversion registers it in the same cycle
@@ -385,23 +384,63 @@ still waits until no read is in flight, as in release 1.0, so a cut
 event's late results can never be taken into the next event. At reset the
 limit is 4095, which no event reaches.
 
-The limit bounds the words an event sends, not the reads of its scan. A
-ring whose newest entries are all newer than the window still costs one
-read per entry before the first one inside it, so a wide burst of hits
-after a long readout stall can keep events slow without ever cutting them.
-Bounding the reads as well would need a cap on reads per event or a
-search for the window inside each ring, which is a different change.
+The limit bounds the words an event sends, not the reads of its scan.
 
-The change lives in the top only, and we make it as an ECO on release
-1.0's final top database, so the partitions, the SRAMs, the clock tree and
-the routing away from the change stay as signed off. About 130 flops are
-new: the register, its copy in the conversion, 12 bits in each queue
-entry and the event's limit. The queue's new bits and the event's limit
-hang on the leaf nets of existing clock gates, the others on the nearest
-leaf of the ungated tree, so the tree gains sinks but no cell. Every new
-flop is a scan flop and is stitched into the chain of its region, ahead
-of the nearest scan flop of the top. The ECO's bounds on cells and nets are derived from the
-patched netlist before its first run (run record of the ECO).
+Readout start points
+--------------------
+
+The scan reads each ring backwards, one read a cycle, and skips every
+entry newer than the window. In release 1.0 it began at the ring's newest
+entry, so an event that waited behind a readout stall read every hit
+written during its wait. At 0.25 hits a cycle, one accept every 600 cycles
+and a stall of 1,500 cycles, each event then started later than the one
+before, the events grew to whole-ring reads of about 2,100 cycles, and
+accepts were lost for as long as the load went on.
+
+Each queue entry therefore keeps the write pointers of all 32 rings from
+the cycle in which it becomes ready (``tcount`` past its window end by 128
+cycles). Everything written after that is newer than the window, because
+128 cycles bound the delay from the pins to a ring. At a ring's start the
+scan takes the writes since that point from the ring's current pointer,
+begins its reads below them and starts its depth count there, so the
+overwrite test and the fill count work as before. A ring whose entries are
+all newer costs its start cycle only. The pointers take 6 bits a ring, 192
+flops an entry and 192 more in the scan for the event being read, about
+1,730 flops in all, each entry's behind its own clock gate, which opens
+once per accept.
+
+An event now costs a cycle for each ring start, a read for each entry
+written between its window end and its ready point and for each entry in
+its window, and about 2.5 + min(n, 7) cycles for a ring whose first n
+entries below the window are read while the read that ends the ring is in
+flight. Events over 32 rings of 1, 2 ... 8 entries older than the window
+take 110, 141, 172, 203, 234, 265, 294 and 294 cycles, against 37 for 32
+empty rings. None of it depends on how long the event waited. A ring that
+receives 64 or more writes between the ready point and its scan has come
+round (at 0.25 hits a cycle that takes a wait of some 8,000 cycles). Its
+depth then counts from the pointer modulo 64, so the scan may read up to
+64 entries, all newer than the window, and skip them. Its window entries
+were overwritten in any case.
+
+Ages and marks
+--------------
+
+Every time is an 18-bit value, so a difference of two times folds after
+2^17 or 2^18 cycles. Where a time can grow old without bound, the design
+keeps a flag instead. Each queue entry holds a ready flag and a flag that
+its window start is 2^15 cycles old, both judged in every cycle from the
+accept on, and the scan keeps the age flag of the event that it reads in
+the same way. So an event that waited through a stall of any length is
+still read, with ``data lost`` set, as soon as the stall ends. The time
+base keeps a flag that the current mark is 2^16 cycles old or more, which
+a bunch-counter reset clears. No time that a segment or an accept uses is
+that old, so with the flag set both take the current mark without the
+18-bit test. The scan's window compares need no flag. The sweep empties
+a ring whose newest entry is more than 16 periods of 4,096 cycles old, so
+two neighbors in a ring are never much more than 2^16 cycles apart, and
+the entry that ends a ring lies less than 2^17 cycles below the window
+start. Entries above the window are read only while the window start is
+less than 2^15 cycles old.
 
 Sizes
 -----

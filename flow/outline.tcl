@@ -1,6 +1,7 @@
 # Outline of a level from its synthesized area: every instance (cells, SRAMs,
 # partitions) over the core at the planned utilization, about OUTLINE_ASPECT:1
-# wide, with the core on the row and site grid. Writes DIE_AREA and CORE_AREA.
+# wide, with the core on the row and site grid, unless OUTLINE_CORE_SIZE
+# gives the core. Writes DIE_AREA and CORE_AREA.
 
 set synthesized $::env(RESULTS_DIR)/1_synth.odb
 set outline_mk $::env(LEVEL_DIR)/outline.mk
@@ -41,6 +42,11 @@ set margin $::env(OUTLINE_MARGIN)
 set core_area [expr {$area / $utilization}]
 set core_w [expr {ceil(sqrt($core_area * $aspect) / $site_w) * $site_w}]
 set core_h [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
+
+# A level whose outline was fixed at RTL freeze keeps it
+if {[info exists ::env(OUTLINE_CORE_SIZE)] && $::env(OUTLINE_CORE_SIZE) ne ""} {
+    lassign $::env(OUTLINE_CORE_SIZE) core_w core_h
+}
 set margin_x [expr {ceil($margin / $site_w) * $site_w}]
 set margin_y [expr {ceil($margin / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $margin_x}]

@@ -12,6 +12,10 @@ RESET = 16
 ORIGIN = RESET + 2
 CLEAN = (70, 190, 250, 210, 160, 115, 80, 52, 33, 20, 11, 5, 2)
 CLEAN_CHARGE = 70 + 190 + 250 + 210 + 160 + 115 + 80 + 52
+NARROW = (150, 260, 140, 60, 20, 5)
+ACCEPT_LOST = 1 << 9
+DATA_LOST = 1 << 8
+CUT = 1 << 6
 
 
 def run_channel(samples, settings, reset_sample=None, first_cycle=-1):
@@ -66,7 +70,7 @@ def header(stamp, number):
 
 
 def trailer(count, number, flags=0):
-    return (1 << 31) | (63 << 25) | (count << 13) | flags | (number & 0x7F)
+    return (1 << 31) | (63 << 25) | (count << 13) | flags | (number & 0x3F)
 
 
 def record(wire, time, charge, pile=0):
@@ -161,6 +165,12 @@ class CommandTest(unittest.TestCase):
         self.assertEqual(registers.value("window", 10), 31)
         self.assertEqual(registers.value("window", 4), 4)
 
+    def test_record_limit_register(self):
+        registers = Registers([(5, 0x053, 0xABC), (20, 0x053, 0)], delay=0)
+        self.assertEqual(registers.value("limit", 4), 4095)
+        self.assertEqual(registers.value("limit", 5), 0xABC)
+        self.assertEqual(registers.value("limit", 20), 0)
+
 
 class TimeTest(unittest.TestCase):
     def conversion(self, bcrs, cycle, stamp):
@@ -221,6 +231,97 @@ class ReadoutTest(unittest.TestCase):
         steps = stimulus(1500, commands=[(10, 0x4001)], accepts=[(300, 50), (800, 50)])
         trailers = [word for word in words(simulate(steps)) if word >> 25 == 0x7F]
         self.assertEqual(trailers, [trailer(0, 0, flags=1 << 7), trailer(0, 1)])
+
+
+class LimitTest(unittest.TestCase):
+    # Two records on wire 0 and two on wire 5, all in the window [200, 456) of an accept
+    # with T = 456 in cycle 600. The pulses of a wire lie 100 cycles apart, so that the
+    # pedestal has settled again for the second one.
+    WINDOW = [(10, 0x3051), (11, 0x4100), (12, 0x3052), (13, 0x4100)]
+    PULSES = [(0, 200, CLEAN), (0, 300, CLEAN), (5, 250, CLEAN), (5, 350, CLEAN)]
+    RECORDS = [record(0, 300, CLEAN_CHARGE), record(0, 200, CLEAN_CHARGE),
+               record(5, 350, CLEAN_CHARGE), record(5, 250, CLEAN_CHARGE)]
+
+    def event(self, limit):
+        commands = self.WINDOW + ([] if limit is None else [(20, 0x3053), (21, 0x4000 | limit)])
+        steps = stimulus(1500, pulses=self.PULSES, commands=commands, accepts=[(600, 456)])
+        return words(simulate(steps))
+
+    def test_no_limit(self):
+        self.assertEqual(self.event(None), [header(456, 0)] + self.RECORDS + [trailer(4, 0)])
+
+    def test_cut_on_first_record_of_a_ring(self):
+        # The example of the specification: ring 0 whole, then the newest record of ring 5
+        self.assertEqual(self.event(3), [header(456, 0)] + self.RECORDS[:3] + [trailer(3, 0, CUT)])
+
+    def test_cut_on_last_record_of_a_ring(self):
+        self.assertEqual(self.event(2), [header(456, 0)] + self.RECORDS[:2] + [trailer(2, 0, CUT)])
+
+    def test_limit_equal_to_record_count(self):
+        # The scan stops at the limit without looking further, so the trailer says cut
+        self.assertEqual(self.event(4), [header(456, 0)] + self.RECORDS + [trailer(4, 0, CUT)])
+        self.assertEqual(self.event(5), [header(456, 0)] + self.RECORDS + [trailer(4, 0)])
+
+    def test_limit_zero(self):
+        self.assertEqual(self.event(0), [header(456, 0), trailer(0, 0, CUT)])
+
+    def test_limits_above_any_event(self):
+        for limit in (2048, 2049, 4095):
+            self.assertEqual(self.event(limit), self.event(None))
+
+    def test_limit_taken_at_accept(self):
+        # The first accept waits for its hold until cycle 584 and the write of limit 1 lands
+        # in between, so only the second accept takes it
+        commands = self.WINDOW + [(500, 0x3053), (501, 0x4001)]
+        steps = stimulus(1500, pulses=self.PULSES, commands=commands,
+                         accepts=[(456, 456), (550, 456)])
+        self.assertEqual(words(simulate(steps)),
+                         [header(456, 0)] + self.RECORDS + [trailer(4, 0),
+                          header(456, 1), self.RECORDS[0], trailer(1, 1, CUT)])
+
+    def test_limit_zero_skips_data_lost(self):
+        # An event of 20 records on wire 0 stalls for 33,000 cycles, so the windows of the
+        # events behind it are more than 2^15 cycles old when they start. Limit 0 reads no
+        # ring and judges no data lost, limit 1 finds the data lost at its start.
+        pulses = [(0, 1000 + 12 * index, NARROW) for index in range(20)]
+        commands = [(10, 0x3051), (11, 0x412C), (12, 0x3052), (13, 0x4100),
+                    (1400, 0x3053), (1401, 0x4000), (1500, 0x3053), (1501, 0x4001)]
+        steps = stimulus(36000, pulses=pulses, commands=commands,
+                         accepts=[(1300, 1300), (1450, 1300), (1550, 1300)],
+                         ready_low=[(1350, 34350)])
+        frames = [word for word in words(simulate(steps)) if word >> 25 & 0x3F == 63]
+        self.assertEqual(frames[-4:], [header(1300, 1), trailer(0, 1, CUT),
+                                       header(1300, 2), trailer(0, 2, DATA_LOST)])
+
+    def test_accept_lost_while_cut(self):
+        # The layout of test_lost_accept with limit 18: the first event stalls before its
+        # cut, the tenth accept behind it is lost, and the cut trailer flags the loss
+        pulses = [(wire, 100, CLEAN) for wire in range(0, 32, 2)]
+        pulses += [(wire, 120, CLEAN) for wire in range(0, 8, 2)]
+        accepts = [(400, 164)] + [(500 + 10 * i, 50) for i in range(9)] + [(2500, 50)]
+        commands = [(10, 0x3052), (11, 0x4040), (20, 0x3053), (21, 0x4012)]
+        steps = stimulus(6000, pulses=pulses, accepts=accepts, commands=commands,
+                         ready_low=[(300, 1000)])
+        prediction = words(simulate(steps))
+        headers = [word & 0x1FFF for word in prediction if word >> 25 == 63]
+        self.assertEqual(headers, [0, 1, 2, 3, 4, 5, 6, 7, 8, 10])
+        trailers = [word for word in prediction if word >> 25 == 0x7F]
+        self.assertEqual(trailers[0], trailer(18, 0, ACCEPT_LOST | CUT))
+        self.assertEqual(len([word for word in prediction if word >> 25 & 0x3F != 63]), 18)
+
+    def test_trailer_number_low_six_bits(self):
+        # Bit 6 of the event number is not in the trailer, bit 6 of the trailer is cut
+        steps = stimulus(3000, accepts=[(100 + 40 * i, 50) for i in range(66)])
+        frames = words(simulate(steps))
+        self.assertEqual(frames[-4:], [header(50, 64), trailer(0, 0), header(50, 65), trailer(0, 1)])
+
+    def test_reset_restores_limit(self):
+        commands = self.WINDOW + [(20, 0x3053), (21, 0x4001)]
+        steps = stimulus(1500, pulses=self.PULSES, commands=commands, accepts=[(600, 456)])
+        steps += stimulus(1500, pulses=self.PULSES, commands=self.WINDOW, accepts=[(600, 456)])
+        self.assertEqual(words(simulate(steps)),
+                         [header(456, 0), self.RECORDS[0], trailer(1, 0, CUT),
+                          header(456, 0)] + self.RECORDS + [trailer(4, 0)])
 
 
 class OrderTest(unittest.TestCase):

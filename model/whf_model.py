@@ -31,10 +31,14 @@ SWEEP_PERIOD = 40           # one visit per ring every 32 cycles, plus pipeline
 SLOW_READ = 8               # one readout read at most: the wait for a port and the bank latency
 LOOKUP_HOLD = 3             # cycles for which one lookup can keep a readout read off its bank
 RING_OVERHEAD = 10          # a ring's start and the return of the read that ends it
+CUT_OVERHEAD = 8            # an event's start and trailer, covered by the ring overheads of a
+                            # full scan but not by those of an event cut after a ring or two
 SEGMENT_FIFO_DEPTH = 16
+READOUT_HELD = 17           # words held under a stall: the readout FIFO and the ro_data register
+READY_SPREAD = 8            # cycles after its ready cycle by which an event takes its start points
 LOOKUP_SPREAD = 4           # extra cycles by which the lookups of two writes can move together
 
-DEFAULTS = {"window": 4, "offset": 64, "width": 32, "rise_min": 8, "k": 4,
+DEFAULTS = {"window": 4, "offset": 64, "width": 32, "limit": 4095, "rise_min": 8, "k": 4,
             "enable": True, "threshold": 40}
 
 OPCODE_BCR = 1
@@ -42,7 +46,8 @@ OPCODE_ECR = 2
 OPCODE_ADDRESS = 3
 OPCODE_DATA = 4
 
-FLAG_BITS = {"hits": 12, "segments": 11, "accept": 9, "lost": 8, "packet": 7}
+FLAG_BITS = {"hits": 12, "segments": 11, "accept": 9, "lost": 8, "packet": 7, "cut": 6}
+TRAILER_NUMBER_MASK = 0x3F
 
 
 class ModelError(Exception):
@@ -204,7 +209,8 @@ class Registers:
         self.delay = delay
         self.wire = [[(-1 << 40, DEFAULTS["enable"], DEFAULTS["threshold"])] for _ in range(WIRE_COUNT)]
         self.k = [[(-1 << 40, DEFAULTS["k"])] for _ in range(PARTITIONS)]
-        self.top = {name: [(-1 << 40, DEFAULTS[name])] for name in ("rise_min", "window", "offset", "width")}
+        self.top = {name: [(-1 << 40, DEFAULTS[name])]
+                    for name in ("rise_min", "window", "offset", "width", "limit")}
         for cycle, address, data in writes:
             when = cycle + delay
             if address < WIRE_COUNT:
@@ -219,6 +225,8 @@ class Registers:
                 self.top["offset"].append((when, data & 0xFFF))
             elif address == 0x52:
                 self.top["width"].append((when, data & 0xFFF))
+            elif address == 0x53:
+                self.top["limit"].append((when, data & 0xFFF))
         self.changes = [sorted({when for when, *_ in self.wire[w]}
                                | {when for when, _ in self.k[w // WIRES]}
                                | {when for when, _ in self.top["rise_min"]})
@@ -450,6 +458,7 @@ class EpochState:
         self.by_wire = defaultdict(list)
         for write in writes:
             self.by_wire[write.wire].append(write)
+        self.times_cache = {}
         self.bcrs = sorted(commands.bcrs)
         # A readout read waits only while both ports of its bank are taken: by a left and a
         # right lookup of one row, or by a lookup and a write. Only lookups with such a
@@ -710,9 +719,6 @@ class EpochState:
         else:
             mark = previous
             time = (current - 1) - ((current - 1 - previous - stamp) % 4096)
-        # The design decides "before the mark" on 18 bits
-        if (candidate < current) != ((candidate - current) % TIME_MOD >= TIME_HALF):
-            raise ModelError(f"accept in cycle {cycle}: T conversion depends on the 18-bit wrap")
         return mark, time
 
     def live_entries(self, present, scan_cycle):
@@ -746,52 +752,61 @@ class EpochState:
             cost = longer
         return cost
 
-    def ring_content(self, wire, start, width, scan_cycle, slow_end):
-        """Records of ring ``wire`` in window [start, start + width) for a scan that begins
-        in cycle scan_cycle (epoch cycles). Returns (records newest first, reads)."""
+    def ring_content(self, wire, event, wanted):
+        """The reads of ring ``wire`` for an event: its entries at the event's start point
+        (the ring's newest entry in the cycle the event became ready), newest first, up to the
+        entry that ends the ring or the ``wanted``-th record. Returns [(kind, write)], kind
+        "in", "newer" or "older" than the window."""
         ring = self.by_wire.get(wire, [])
-        tcount = scan_cycle % TIME_MOD
-        start_age = (tcount - start) % TIME_MOD
+        ready = event.ready
 
         def classify(write):
-            age = (tcount - write.time) % TIME_MOD
-            if (write.time - start) % TIME_MOD < width:
-                return "in"
-            return "older" if age > start_age else "newer"
+            if write.time < event.start:
+                return "older"
+            return "in" if write.time < event.start + event.width else "newer"
 
-        surely = [w for w in ring if w.latest < scan_cycle]
-        maybe = [w for w in ring if w.estimate < scan_cycle <= w.latest]
-        results = []
+        surely = [w for w in ring if w.latest < ready]
+        maybe = [w for w in ring if w.estimate < ready + READY_SPREAD and ready <= w.latest]
+        scans = []
         for present in (surely, surely + maybe):
-            present = self.live_entries(sorted(present, key=lambda w: w.index), scan_cycle)
-            entries = list(reversed(present[-RING_DEPTH:]))
-            found = []
-            reads = 0
-            last_needed = -1
-            for position, write in enumerate(entries):
-                reads += 1
+            present = self.live_entries(sorted(present, key=lambda w: w.index), ready)
+            scan = []
+            found = 0
+            for write in reversed(present[-RING_DEPTH:]):
                 kind = classify(write)
+                scan.append((kind, write))
                 if kind == "older":
-                    last_needed = position
                     break
                 if kind == "in":
                     if write.maybe_dropped:
                         raise ModelError(f"a record of wire {wire} in a readout window may be dropped")
-                    found.append(write)
-                    last_needed = position
-            results.append((tuple(found), reads, last_needed, len(entries)))
-        if results[0][0] != results[1][0]:
-            raise ModelError(f"ring {wire} content at the scan in cycle {scan_cycle} depends on write timing")
-        found, reads, last_needed, _ = results[1]
-        # The entry at position p is read within read_cost(p + 1) cycles of the scan start,
-        # so only writes up to then can reach it. Every entry read counts, also a newer one
-        # that is skipped, because an overwrite of any of them ends the ring with its flag.
-        for position in range(reads):
-            reached = scan_cycle + self.read_cost(wire, scan_cycle, position + 1)
-            later = [w for w in ring if scan_cycle <= w.latest and w.estimate <= min(reached, slow_end)]
-            if len(later) >= RING_DEPTH - position:
-                raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {scan_cycle}")
-        return found, reads
+                    found += 1
+                    if found == wanted:
+                        break
+            scans.append(scan)
+        records = [[write for kind, write in scan if kind == "in"] for scan in scans]
+        if records[0] != records[1]:
+            raise ModelError(f"ring {wire} content at the start point in cycle {ready} depends on "
+                             f"write timing")
+        return scans[1]
+
+    def check_overwrite(self, wire, ready, position, read_cycle):
+        """Stops the generator when writes after the start point can reach the entry at
+        ``position`` below it by read_cycle. Every entry read counts, also a newer one that is
+        skipped, because an overwrite of any of them ends the ring with its flag."""
+        estimates, latests, late = self.ring_times(wire)
+        later = (bisect.bisect_right(estimates, read_cycle) - bisect.bisect_left(latests, ready)
+                 + sum(1 for w in late if w.latest < ready and w.estimate > read_cycle))
+        if later >= RING_DEPTH - position:
+            raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {read_cycle}")
+
+    def ring_times(self, wire):
+        if wire not in self.times_cache:
+            ring = self.by_wire.get(wire, [])
+            # Writes estimated past their bound are counted one by one
+            self.times_cache[wire] = (sorted(w.estimate for w in ring), sorted(w.latest for w in ring),
+                                      [w for w in ring if w.estimate > w.latest])
+        return self.times_cache[wire]
 
 
 # Readout
@@ -808,16 +823,22 @@ class Event:
     time: int               # t_a, epoch cycles
     start: int
     width: int
+    limit: int
 
     @property
     def hold(self):
         return self.start + self.width + HOLD_CYCLES
 
+    @property
+    def ready(self):
+        """The cycle from which the event is ready, also when it comes after its hold."""
+        return max(self.hold, self.cycle)
+
 
 @dataclass
 class SimResult:
     taken: list             # (event ident, kind, payload)
-    trailers: dict          # event ident -> (certain flags, possible flags)
+    trailers: dict          # event ident -> (certain flags, possible flags, count, data lost, cycle, cut)
     lost: list              # event idents lost
     finish: int             # bench cycle of the last readout activity
 
@@ -898,7 +919,7 @@ class ReadoutSim:
             if current is None and queue:
                 event = queue.popleft()
                 current = {"event": event, "waiting": True, "ring": -1, "words": deque(),
-                           "count": 0, "lost": False}
+                           "reads": deque(), "count": 0, "lost": False}
             if current is not None:
                 current, busy_until = self.advance(current, bench, busy_until, fifo, trailers, flags_pending)
 
@@ -927,42 +948,78 @@ class ReadoutSim:
                 return current, busy_until
             current["waiting"] = False
             current["words"].append((event.ident, "header", None))
-            if (cycle - event.start) % TIME_MOD >= DATA_LOST_AGE:
+            busy_until = bench
+            if event.limit == 0:
+                current["ring"] = WIRE_COUNT
+                busy_until += 0 if self.fast else CUT_OVERHEAD
+            elif cycle - event.start >= DATA_LOST_AGE:
                 current["lost"] = True
                 current["ring"] = WIRE_COUNT
-            busy_until = bench
+
+        self.read_entries(current, state, cycle, fifo)
 
         # One word per cycle into the FIFO
         if current["words"] and len(fifo) < self.depth:
             fifo.append(current["words"].popleft())
-        if current["words"] or bench < busy_until:
+        if current["words"] or current["reads"] or bench < busy_until:
             return current, busy_until
 
         if current["ring"] + 1 < WIRE_COUNT:
             current["ring"] += 1
             ring = current["ring"]
-            if (cycle - event.start) % TIME_MOD >= DATA_LOST_AGE:
+            if cycle - event.start >= DATA_LOST_AGE:
                 current["lost"] = True
                 current["ring"] = WIRE_COUNT
                 return current, busy_until
-            slow_end = cycle + RING_DEPTH * SLOW_READ
-            found, reads = state.ring_content(ring, event.start % TIME_MOD, event.width, cycle,
-                                              slow_end)
-            for write in found:
-                current["words"].append((event.ident, "record", write))
-            current["count"] += len(found)
-            busy_until = bench + (0 if self.fast else state.read_cost(ring, cycle, reads))
+            scan = state.ring_content(ring, event, event.limit - current["count"])
+            current["reads"] = deque(scan)
+            current["ring_start"] = cycle
+            current["position"] = 0
+            busy_until = bench + (0 if self.fast else state.read_cost(ring, cycle, len(scan)))
+            if current["count"] + sum(kind == "in" for kind, _ in scan) == event.limit:
+                current["ring"] = WIRE_COUNT
+                busy_until += 0 if self.fast else CUT_OVERHEAD
+            current["scan_ring"] = ring
+            self.read_entries(current, state, cycle, fifo)
             return current, busy_until
 
         if current["ring"] + 1 >= WIRE_COUNT and "trailer" not in current:
             current["trailer"] = True
             certain = {kind for kind, _, _, sure in flags_pending if sure}
             possible = {kind for kind, _, _, sure in flags_pending}
-            trailers[event.ident] = (certain, possible, current["count"], current["lost"], bench)
+            cut = current["count"] == event.limit
+            trailers[event.ident] = (certain, possible, current["count"], current["lost"], bench, cut)
             flags_pending.clear()
             current["words"].append((event.ident, "trailer", None))
             return current, busy_until
         return None, busy_until
+
+    def read_entries(self, current, state, cycle, fifo):
+        """Reads of the ring under scan, in order, each once there is room for what it may
+        return. Room counts the ro_data register in both runs, so that a stall holds the scan
+        at the same entry in both. A read in the slow run is placed at the latest cycle its
+        bound allows, so that a data-lost age reached between the two runs' reads stops the
+        generator."""
+        event = current["event"]
+        reads = current["reads"]
+        while reads and len(fifo) + len(current["words"]) < READOUT_HELD:
+            position = current["position"]
+            ring = current["scan_ring"]
+            when = cycle
+            if not self.fast:
+                first = current["ring_start"]
+                when = max(cycle + SLOW_READ, first + state.read_cost(ring, first, position + 1))
+            if when - event.start >= DATA_LOST_AGE:
+                current["lost"] = True
+                current["ring"] = WIRE_COUNT
+                reads.clear()
+                return
+            state.check_overwrite(ring, event.ready, position, when)
+            kind, write = reads.popleft()
+            current["position"] += 1
+            if kind == "in":
+                current["words"].append((event.ident, "record", write))
+                current["count"] += 1
 
 
 def build_events(timeline, states):
@@ -984,8 +1041,9 @@ def build_events(timeline, states):
                 mark, time = state.convert(cycle, stamp)
                 offset = state.registers.value("offset", cycle)
                 width = state.registers.value("width", cycle)
+                limit = state.registers.value("limit", cycle)
                 events.append(Event(ident, epoch, epoch.origin + cycle, cycle, counter, stamp,
-                                    mark, time, time - offset, width))
+                                    mark, time, time - offset, width, limit))
                 ident += 1
                 counter = (counter + 1) & EVENT_MASK
     return events
@@ -1082,9 +1140,9 @@ def simulate(steps, options=None):
                              f"{first[where:where + 1]} or {second[where:where + 1]}")
         if other.lost != reference.lost:
             raise ModelError("lost accepts depend on the readout timing")
-        for ident, (_, _, count, lost, _) in other.trailers.items():
+        for ident, (_, _, count, lost, _, cut) in other.trailers.items():
             ref = reference.trailers.get(ident)
-            if ref is not None and (ref[2], ref[3]) != (count, lost):
+            if ref is not None and (ref[2], ref[3], ref[5]) != (count, lost, cut):
                 raise ModelError("an event's records depend on the readout timing")
 
     # A trailer is sent somewhere between its times in the fastest and the slowest run, and a
@@ -1119,10 +1177,13 @@ def simulate(steps, options=None):
         elif kind == "record":
             readout.append((0xFFFFFFFF, record_word(payload, event.mark)))
         else:
-            _, _, count, lost, _ = reference.trailers[ident]
-            word = (1 << 31) | (FRAME_WIRE << 25) | ((count & 0xFFF) << 13) | (event.number & 0x7F)
+            _, _, count, lost, _, cut = reference.trailers[ident]
+            word = ((1 << 31) | (FRAME_WIRE << 25) | ((count & 0xFFF) << 13)
+                    | (event.number & TRAILER_NUMBER_MASK))
             if lost:
                 word |= 1 << FLAG_BITS["lost"]
+            if cut:
+                word |= 1 << FLAG_BITS["cut"]
             mask = 0xFFFFFFFF
             for kind_name in ("hits", "segments", "accept", "packet"):
                 bit = 1 << FLAG_BITS[kind_name]

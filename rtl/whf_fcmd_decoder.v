@@ -19,7 +19,8 @@ module whf_fcmd_decoder #(
     output reg  [11:0] cfg_data,
     output reg  [4:0]  seg_window,
     output reg  [11:0] ro_offset,
-    output reg  [11:0] ro_width
+    output reg  [11:0] ro_width,
+    output reg  [11:0] ro_limit
 );
 
 localparam [3:0] OP_BCR = 4'd1;
@@ -32,6 +33,7 @@ localparam [11:0] ADDR_RISE = 12'h044;
 localparam [11:0] ADDR_WINDOW = 12'h050;
 localparam [11:0] ADDR_OFFSET = 12'h051;
 localparam [11:0] ADDR_WIDTH = 12'h052;
+localparam [11:0] ADDR_LIMIT = 12'h053;
 
 localparam [4:0] LOCAL_PEDESTAL = 5'd16;
 localparam [4:0] LOCAL_RISE = 5'd17;
@@ -129,6 +131,7 @@ reg [4:0] target_local;
 reg       target_window;
 reg       target_offset;
 reg       target_width;
+reg       target_limit;
 
 always @(posedge clk) begin
     target_partitions <= next_partitions;
@@ -136,6 +139,7 @@ always @(posedge clk) begin
     target_window <= (payload == ADDR_WINDOW);
     target_offset <= (payload == ADDR_OFFSET);
     target_width <= (payload == ADDR_WIDTH);
+    target_limit <= (payload == ADDR_LIMIT);
 end
 
 // Partition configuration port
@@ -203,6 +207,15 @@ always @(posedge width_gclk or negedge rst_n) begin
         ro_width <= 12'd32;
     end else begin
         ro_width <= payload;
+    end
+end
+
+// Record limit
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        ro_limit <= 12'd4095;
+    end else if (write & target_limit) begin
+        ro_limit <= payload;
     end
 end
 

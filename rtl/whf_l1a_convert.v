@@ -14,15 +14,18 @@ module whf_l1a_convert (
     input  wire        ecr,
     input  wire [17:0] tcount,
     input  wire [17:0] mark_cur,
+    input  wire        mark_aged,
     input  wire [17:0] mark_prev,
     input  wire [11:0] ro_offset,
     input  wire [11:0] ro_width,
+    input  wire [11:0] ro_limit,
     output reg         accept_valid,
     output reg  [11:0] accept_time,
     output reg  [11:0] accept_mark,
     output wire [17:0] accept_start,
     output wire [17:0] accept_end,
-    output reg  [12:0] accept_number
+    output reg  [12:0] accept_number,
+    output reg  [11:0] accept_limit
 );
 
 // Input register
@@ -59,6 +62,7 @@ reg        valid_1;
 reg [11:0] time_1;
 reg [12:0] number_1;
 reg [17:0] cur_distance_1;
+reg        mark_aged_1;
 reg [17:0] prev_distance_1;
 reg [17:0] mark_cur_1;
 reg [17:0] mark_prev_1;
@@ -84,6 +88,7 @@ always @(posedge stage_1_gclk) begin
     time_1 <= l1a_time_q;
     number_1 <= number;
     cur_distance_1 <= tcount + ~mark_cur;
+    mark_aged_1 <= mark_aged;
     prev_distance_1 <= mark_cur + ~mark_prev;
     mark_cur_1 <= mark_cur;
     mark_prev_1 <= mark_prev;
@@ -94,7 +99,7 @@ wire       cur_borrow = cur_distance_1[11:0] < time_1;
 wire       prev_borrow = prev_distance_1[11:0] < time_1;
 wire [5:0] cur_periods = cur_borrow ? cur_distance_1[17:12] - 6'd1 : cur_distance_1[17:12];
 wire [5:0] prev_periods = prev_borrow ? prev_distance_1[17:12] - 6'd1 : prev_distance_1[17:12];
-wire       before_cur = cur_borrow & (cur_distance_1[17:12] == 6'd0);
+wire       before_cur = cur_borrow & (cur_distance_1[17:12] == 6'd0) & ~mark_aged_1;
 
 reg        valid_2;
 reg [11:0] time_2;
@@ -163,6 +168,7 @@ wire [12:0] width_less_offset = {1'b0, ro_width} - {1'b0, ro_offset};
 always @(posedge clk) begin
     offset <= ro_offset;
     span <= width_less_offset;
+    accept_limit <= ro_limit;
 end
 
 assign accept_start = accept_point - {6'd0, offset};

@@ -1,30 +1,41 @@
 // Eight-entry queue of converted accepts waiting for readout.
 // An accept that finds all eight entries taken is lost and reported on
-// lost, unless an entry leaves in the same cycle. The head is offered to
-// the scan once tcount has passed its window end by 128 cycles.
-module whf_l1a_queue (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        scan_en,
-    input  wire [17:0] tcount,
-    input  wire        push,
-    input  wire [11:0] push_time,
-    input  wire [11:0] push_mark,
-    input  wire [17:0] push_start,
-    input  wire [17:0] push_end,
-    input  wire [12:0] push_number,
-    input  wire        pop,
-    output wire        lost,
-    output wire        head_ready,
-    output wire [11:0] head_time,
-    output wire [11:0] head_mark,
-    output wire [17:0] head_start,
-    output wire [17:0] head_end,
-    output wire [12:0] head_number
+// lost, unless an entry leaves in the same cycle. An entry becomes ready
+// once tcount has passed its window end by 128 cycles, and in that cycle
+// it keeps every ring's write pointer as the ring's start point, so that
+// the scan never reads what was written after it. Ready and the 2^15 age
+// of the window start are sticky flags, judged in every cycle, so that no
+// wait is long enough to fold them.
+module whf_l1a_queue #(
+    parameter POINT_BITS = 192
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+    input  wire                  scan_en,
+    input  wire [17:0]           tcount,
+    input  wire [POINT_BITS-1:0] ring_wptr,
+    input  wire                  push,
+    input  wire [11:0]           push_time,
+    input  wire [11:0]           push_mark,
+    input  wire [17:0]           push_start,
+    input  wire [17:0]           push_end,
+    input  wire [12:0]           push_number,
+    input  wire [11:0]           push_limit,
+    input  wire                  pop,
+    output wire                  lost,
+    output wire                  head_ready,
+    output wire                  head_aged,
+    output wire [POINT_BITS-1:0] head_points,
+    output wire [11:0]           head_time,
+    output wire [11:0]           head_mark,
+    output wire [17:0]           head_start,
+    output wire [17:0]           head_end,
+    output wire [12:0]           head_number,
+    output wire [11:0]           head_limit
 );
 
 localparam DEPTH = 8;
-localparam WIDTH = 73;
+localparam WIDTH = 85;
 
 reg  [2:0] write_ptr;
 reg  [2:0] read_ptr;
@@ -51,20 +62,28 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Storage, one clock gate per entry
-wire [WIDTH-1:0]       push_entry = {push_time, push_mark, push_start, push_end, push_number};
-wire [DEPTH*WIDTH-1:0] entries;
+// Entries
+wire [WIDTH-1:0]            push_entry = {push_limit, push_time, push_mark, push_start, push_end, push_number};
+wire [DEPTH*WIDTH-1:0]      entries;
+wire [DEPTH*POINT_BITS-1:0] points;
+wire [DEPTH-1:0]            ready;
+wire [DEPTH-1:0]            aged;
 
 genvar e;
 generate
     for (e = 0; e < DEPTH; e = e + 1) begin : entry
         localparam [2:0] INDEX = e;
-        wire             gclk;
-        reg [WIDTH-1:0]  stored;
+        wire                  write_here = write & (write_ptr == INDEX);
+        wire                  pop_here = pop & (read_ptr == INDEX);
+        wire                  gclk;
+        reg  [WIDTH-1:0]      stored;
+        reg                   valid;
+        reg                   ready_flag;
+        reg                   aged_flag;
 
         whf_clock_gate u_gate (
             .clk(clk),
-            .enable(write & (write_ptr == INDEX)),
+            .enable(write_here),
             .scan_en(scan_en),
             .gclk(gclk)
         );
@@ -73,40 +92,67 @@ generate
             stored <= push_entry;
         end
 
+        // Window end passed by 128 cycles, and window start 2^15 old
+        wire [17:0] past_end = tcount - stored[30:13];
+        wire [17:0] start_age = tcount - stored[48:31];
+        wire        end_passed = ~past_end[17] & (past_end[16:0] >= 17'd128);
+        wire        becomes_ready = valid & ~ready_flag & end_passed;
+
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                valid <= 1'b0;
+                ready_flag <= 1'b0;
+                aged_flag <= 1'b0;
+            end else if (write_here) begin
+                valid <= 1'b1;
+                ready_flag <= 1'b0;
+                aged_flag <= 1'b0;
+            end else begin
+                if (pop_here) begin
+                    valid <= 1'b0;
+                end
+                if (becomes_ready) begin
+                    ready_flag <= 1'b1;
+                end
+                if (valid & (start_age[17:15] != 3'd0)) begin
+                    aged_flag <= 1'b1;
+                end
+            end
+        end
+
+        // Start points, taken as the entry becomes ready
+        wire                  point_gclk;
+        reg  [POINT_BITS-1:0] point;
+
+        whf_clock_gate u_point_gate (
+            .clk(clk),
+            .enable(becomes_ready),
+            .scan_en(scan_en),
+            .gclk(point_gclk)
+        );
+
+        always @(posedge point_gclk) begin
+            point <= ring_wptr;
+        end
+
         assign entries[e*WIDTH +: WIDTH] = stored;
+        assign points[e*POINT_BITS +: POINT_BITS] = point;
+        assign ready[e] = valid & ready_flag;
+        assign aged[e] = aged_flag;
     end
 endgenerate
 
+// Head
 wire [WIDTH-1:0] head = entries[read_ptr*WIDTH +: WIDTH];
 
+assign head_limit = head[84:73];
 assign head_time = head[72:61];
 assign head_mark = head[60:49];
 assign head_start = head[48:31];
 assign head_end = head[30:13];
 assign head_number = head[12:0];
-
-// Hold check on a registered copy of the head. Both copies are one cycle
-// behind a pop, so the cycle after a pop is never offered.
-reg        head_valid_q;
-reg        pop_q;
-reg [17:0] head_end_q;
-
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        head_valid_q <= 1'b0;
-        pop_q <= 1'b0;
-    end else begin
-        head_valid_q <= (count != 4'd0);
-        pop_q <= pop;
-    end
-end
-
-always @(posedge clk) begin
-    head_end_q <= head_end;
-end
-
-wire [17:0] past_end = tcount - head_end_q;
-
-assign head_ready = head_valid_q & ~pop_q & ~past_end[17] & (past_end[16:0] >= 17'd128);
+assign head_points = points[read_ptr*POINT_BITS +: POINT_BITS];
+assign head_ready = ready[read_ptr];
+assign head_aged = aged[read_ptr];
 
 endmodule

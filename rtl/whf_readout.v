@@ -10,9 +10,11 @@ module whf_readout #(
     input  wire        ecr,
     input  wire [17:0] tcount,
     input  wire [17:0] mark_cur,
+    input  wire        mark_aged,
     input  wire [17:0] mark_prev,
     input  wire [11:0] ro_offset,
     input  wire [11:0] ro_width,
+    input  wire [11:0] ro_limit,
     input  wire        hit_dropped_any,
     input  wire        seg_dropped,
     input  wire        discard,
@@ -42,6 +44,7 @@ wire [11:0] accept_mark;
 wire [17:0] accept_start;
 wire [17:0] accept_end;
 wire [12:0] accept_number;
+wire [11:0] accept_limit;
 
 whf_l1a_convert u_convert (
     .clk(clk),
@@ -52,46 +55,59 @@ whf_l1a_convert u_convert (
     .ecr(ecr),
     .tcount(tcount),
     .mark_cur(mark_cur),
+    .mark_aged(mark_aged),
     .mark_prev(mark_prev),
     .ro_offset(ro_offset),
     .ro_width(ro_width),
+    .ro_limit(ro_limit),
     .accept_valid(accept_valid),
     .accept_time(accept_time),
     .accept_mark(accept_mark),
     .accept_start(accept_start),
     .accept_end(accept_end),
-    .accept_number(accept_number)
+    .accept_number(accept_number),
+    .accept_limit(accept_limit)
 );
 
 // Accept queue
 wire        pop;
 wire        accept_lost;
 wire        head_ready;
+wire        head_aged;
+wire [4*WIRES*PTR_BITS-1:0] head_points;
 wire [11:0] head_time;
 wire [11:0] head_mark;
 wire [17:0] head_start;
 wire [17:0] head_end;
 wire [12:0] head_number;
+wire [11:0] head_limit;
 
-whf_l1a_queue u_queue (
+whf_l1a_queue #(
+    .POINT_BITS(4 * WIRES * PTR_BITS)
+) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .tcount(tcount),
+    .ring_wptr(ring_wptr),
     .push(accept_valid),
     .push_time(accept_time),
     .push_mark(accept_mark),
     .push_start(accept_start),
     .push_end(accept_end),
     .push_number(accept_number),
+    .push_limit(accept_limit),
     .pop(pop),
     .lost(accept_lost),
     .head_ready(head_ready),
+    .head_aged(head_aged),
+    .head_points(head_points),
     .head_time(head_time),
     .head_mark(head_mark),
     .head_start(head_start),
     .head_end(head_end),
-    .head_number(head_number)
+    .head_number(head_number),
+    .head_limit(head_limit)
 );
 
 // Ring scan
@@ -109,11 +125,14 @@ whf_readout_scan #(
     .scan_en(scan_en),
     .tcount(tcount),
     .head_ready(head_ready),
+    .head_aged(head_aged),
+    .head_points(head_points),
     .head_time(head_time),
     .head_mark(head_mark),
     .head_start(head_start),
     .head_end(head_end),
     .head_number(head_number),
+    .head_limit(head_limit),
     .pop(pop),
     .accept_lost(accept_lost),
     .hit_dropped_any(hit_dropped_any),

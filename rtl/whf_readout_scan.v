@@ -1,9 +1,9 @@
 // The readout scan sends a header, the matching records of every ring and a
-// trailer for each accept taken from the queue. Each ring is read from its
-// newest entry backwards, one read per cycle, without waiting for the
-// results. A result older than the window start, or one that writes may
-// have overwritten, ends the ring, and the reads still in flight for that
-// ring are dropped when they return.
+// trailer for each accept taken from the queue. Each ring is read backwards
+// from its start point (its newest entry when the event became ready), one
+// read per cycle, without waiting for the results. A result older than the
+// window start, or one that writes may have overwritten, ends the ring, and
+// the reads still in flight for that ring are dropped when they return.
 module whf_readout_scan #(
     parameter WIRES = 8,
     parameter PTR_BITS = 6,
@@ -14,11 +14,14 @@ module whf_readout_scan #(
     input  wire                         scan_en,
     input  wire [17:0]                  tcount,
     input  wire                         head_ready,
+    input  wire                         head_aged,
+    input  wire [4*WIRES*PTR_BITS-1:0]  head_points,
     input  wire [11:0]                  head_time,
     input  wire [11:0]                  head_mark,
     input  wire [17:0]                  head_start,
     input  wire [17:0]                  head_end,
     input  wire [12:0]                  head_number,
+    input  wire [11:0]                  head_limit,
     output wire                         pop,
     input  wire                         accept_lost,
     input  wire                         hit_dropped_any,
@@ -49,6 +52,7 @@ localparam [8:0] RING_LAST = RING - 9'd1;
 localparam [8:0] RING_NEXT_LAST = RING - 9'd2;
 localparam [7:0] RING_SIZE = RING[7:0];
 localparam [PTR_BITS-1:0] RING_TOP = RING_LAST[PTR_BITS-1:0];
+localparam [PTR_BITS-1:0] RING_WRAP = RING[PTR_BITS-1:0];
 localparam [FILL_BITS-1:0] RING_FULL = RING[FILL_BITS-1:0];
 localparam [FILL_BITS:0] DEPTH_FULL = RING[FILL_BITS:0];
 localparam [FILL_BITS:0] DEPTH_LAST = RING_LAST[FILL_BITS:0];
@@ -77,6 +81,9 @@ reg  [11:0] event_mark;
 reg  [17:0] event_start;
 reg  [17:0] event_end;
 reg  [12:0] event_number;
+reg  [11:0] event_limit;
+reg  [4*WIRES*PTR_BITS-1:0] event_points;
+wire        at_limit;
 wire        event_gclk;
 
 assign pop = (state == IDLE) & head_ready;
@@ -94,16 +101,37 @@ always @(posedge event_gclk) begin
     event_start <= head_start;
     event_end <= head_end;
     event_number <= head_number;
+    event_limit <= head_limit;
+    event_points <= head_points;
 end
 
-// Data lost check on the window start
+// Data lost check on the window start. The age is judged in every cycle
+// and kept, so that a scan held up by ro_ready cannot fold it.
 wire [17:0] start_age = tcount - event_start;
-wire        start_too_old = (start_age >= 18'h08000);
+reg         event_aged;
+wire        start_too_old = event_aged | (start_age[17:15] != 3'd0);
 
-// Snapshot of the ring under scan
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        event_aged <= 1'b0;
+    end else if (pop) begin
+        event_aged <= head_aged;
+    end else if (start_too_old) begin
+        event_aged <= 1'b1;
+    end
+end
+
+// Snapshot of the ring under scan. Entries written since the start point
+// are newer than the window: the reads begin below them, at that depth.
 wire [PTR_BITS-1:0]  ring_wptr_now = ring_wptr[ring_select*PTR_BITS +: PTR_BITS];
 wire [FILL_BITS-1:0] ring_fill_now = ring_fill[ring_select*FILL_BITS +: FILL_BITS];
-wire [PTR_BITS-1:0]  newest_index = (ring_wptr_now == {PTR_BITS{1'b0}}) ? RING_TOP : ring_wptr_now - 1'b1;
+wire [PTR_BITS-1:0]  start_point = event_points[ring_select*PTR_BITS +: PTR_BITS];
+wire [PTR_BITS-1:0]  newest_index = (start_point == {PTR_BITS{1'b0}}) ? RING_TOP : start_point - 1'b1;
+wire [PTR_BITS:0]    written_raw = {1'b0, ring_wptr_now} - {1'b0, start_point};
+wire [PTR_BITS-1:0]  written_since = written_raw[PTR_BITS] ? written_raw[PTR_BITS-1:0] + RING_WRAP
+                                                           : written_raw[PTR_BITS-1:0];
+wire [FILL_BITS-1:0] skipped = {{(FILL_BITS-PTR_BITS){1'b0}}, written_since};
+wire                 ring_held = (ring_fill_now > skipped);
 reg  [FILL_BITS-1:0] snap_fill;
 reg  [7:0]           ring_base;
 wire                 snap_gclk;
@@ -134,7 +162,7 @@ reg        kill_q;
 wire result_stale = killed_valid & (killed_wire == result_wire);
 wire result_live = result_valid & ~result_stale;
 wire result_ends_ring = result_live & (result_over | result_older);
-wire record_push = result_live & ~result_over & ~result_older & ~result_newer;
+wire record_push = result_live & ~result_over & ~result_older & ~result_newer & ~at_limit;
 wire result_drop = result_valid & ~record_push;
 
 // Request register. A ring that a result has ended stops one cycle later
@@ -143,16 +171,19 @@ reg  [PTR_BITS-1:0]  read_index;
 reg  [FILL_BITS-1:0] read_count;
 reg  [PTR_BITS-1:0]  req_k;
 reg  [3:0]           wait_count;
+reg                  ring_unread;
 
 wire       more_reads = (read_count != snap_fill);
 wire       granted = rd_valid & rd_grant;
-wire       stopping = reading & kill_q;
-wire       read_next = reading & more_reads & room & ~kill_q;
+wire       lost_ring = ring_unread & start_too_old;
+wire       stopping = reading & (kill_q | at_limit | lost_ring);
+wire       read_next = reading & more_reads & room & ~kill_q & ~at_limit & ~lost_ring;
 wire       free = ~rd_valid | rd_grant;
 wire       load = read_next & free;
 wire       cancel = stopping & rd_valid & ~rd_grant;
 wire       waiting = rd_valid & ~rd_grant & ~cancel;
 wire       ring_done = reading & (stopping | (~more_reads & free));
+wire       read_stopped_old = reading & lost_ring & ~kill_q;
 wire [PTR_BITS-1:0] next_index = (read_index == {PTR_BITS{1'b0}}) ? RING_TOP : read_index - 1'b1;
 wire       request_gclk;
 wire       pointer_gclk;
@@ -195,10 +226,21 @@ whf_clock_gate u_pointer_gate (
     .gclk(pointer_gclk)
 );
 
+// A ring is judged for data lost until its first read is loaded
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        ring_unread <= 1'b0;
+    end else if (starting) begin
+        ring_unread <= 1'b1;
+    end else if (load) begin
+        ring_unread <= 1'b0;
+    end
+end
+
 always @(posedge pointer_gclk) begin
     if (starting) begin
         read_index <= newest_index;
-        read_count <= {FILL_BITS{1'b0}};
+        read_count <= skipped;
     end else begin
         read_index <= next_index;
         read_count <= read_count + 1'b1;
@@ -351,9 +393,9 @@ always @(posedge clk or negedge rst_n) begin
                 end
             end
             RING_START: begin
-                if (start_too_old) begin
+                if (at_limit | start_too_old) begin
                     state <= DRAIN;
-                end else if (ring_fill_now != {FILL_BITS{1'b0}}) begin
+                end else if (ring_held) begin
                     state <= RING_READ;
                 end else if (last_ring) begin
                     state <= DRAIN;
@@ -364,7 +406,7 @@ always @(posedge clk or negedge rst_n) begin
             RING_READ: begin
                 if (ring_done) begin
                     ring <= ring + 6'd1;
-                    state <= last_ring ? DRAIN : RING_START;
+                    state <= (last_ring | lost_ring) ? DRAIN : RING_START;
                 end
             end
             DRAIN: begin
@@ -412,6 +454,9 @@ always @(posedge count_gclk) begin
     end
 end
 
+// The scan stops once the event has sent its limit of records
+assign at_limit = (record_count == event_limit);
+
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         ring_overwritten <= 1'b0;
@@ -420,10 +465,10 @@ always @(posedge clk or negedge rst_n) begin
         ring_overwritten <= 1'b0;
         data_lost <= 1'b0;
     end else begin
-        if (result_live & result_over) begin
+        if (result_live & result_over & ~at_limit) begin
             ring_overwritten <= 1'b1;
         end
-        if (starting & start_too_old) begin
+        if ((starting | read_stopped_old) & start_too_old & ~at_limit) begin
             data_lost <= 1'b1;
         end
     end
@@ -458,7 +503,7 @@ end
 // Words to the FIFO
 wire [31:0] header_word = {1'b0, 6'd63, event_time, event_number};
 wire [31:0] trailer_word = {1'b1, 6'd63, record_count, hits_dropped, segs_dropped, ring_overwritten,
-                            accepts_lost, data_lost, packets_discarded, event_number[6:0]};
+                            accepts_lost, data_lost, packets_discarded, at_limit, event_number[5:0]};
 
 assign fifo_push = record_push | header_push | trailer_push;
 assign fifo_word = header_push ? header_word : (trailer_push ? trailer_word : result_word);

@@ -13,6 +13,7 @@ module whf_segment_compare (
     input  wire        right_valid,
     input  wire [17:0] right_time,
     input  wire [17:0] mark_cur,
+    input  wire        mark_aged,
     input  wire [11:0] mark_prev_low,
     input  wire [4:0]  window,
     output reg         seg_valid,
@@ -20,12 +21,13 @@ module whf_segment_compare (
 );
 
 // Differences, and the time since the mark in force at in_time (the
-// current mark unless in_time is before it)
+// current mark unless in_time is before it, which an aged mark never is)
 wire [17:0] left_dt = in_time - left_time;
 wire [17:0] right_dt = in_time - right_time;
 wire [17:0] since_cur = in_time - mark_cur;
 wire [11:0] since_prev = in_time[11:0] - mark_prev_low;
-wire [11:0] seg_time = since_cur[17] ? since_prev : since_cur[11:0];
+wire        before_cur = since_cur[17] & ~mark_aged;
+wire [11:0] seg_time = before_cur ? since_prev : since_cur[11:0];
 
 reg        stage_valid;
 reg        stage_left;

@@ -7,6 +7,7 @@ module whf_timebase (
     output reg  [17:0] tcount,
     output reg  [17:0] mark_cur,
     output reg  [17:0] mark_prev,
+    output reg         mark_aged,
     output reg  [11:0] time_now
 );
 
@@ -42,6 +43,21 @@ always @(posedge mark_gclk or negedge rst_n) begin
     end else begin
         mark_prev <= mark_cur;
         mark_cur <= tcount_last;
+    end
+end
+
+// The current mark is 2^16 cycles old or more. An 18-bit difference from
+// the mark folds after 2^17 cycles, so every time in use (no older than a
+// few thousand cycles) is after an aged mark, whatever the fold says.
+wire [17:0] mark_age = tcount - mark_cur;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        mark_aged <= 1'b0;
+    end else if (bcr) begin
+        mark_aged <= 1'b0;
+    end else if (mark_age[17:16] != 2'b00) begin
+        mark_aged <= 1'b1;
     end
 end
 

@@ -43,6 +43,7 @@ wire        discard;
 wire [17:0] tcount;
 wire [17:0] mark_cur;
 wire [17:0] mark_prev;
+wire        mark_aged;
 wire [11:0] time_now;
 wire [3:0]  cfg_valid;
 wire [4:0]  cfg_addr;
@@ -50,6 +51,7 @@ wire [11:0] cfg_data;
 wire [4:0]  seg_window;
 wire [11:0] ro_offset;
 wire [11:0] ro_width;
+wire [11:0] ro_limit;
 
 whf_timebase u_timebase (
     .clk(clk),
@@ -59,6 +61,7 @@ whf_timebase u_timebase (
     .tcount(tcount),
     .mark_cur(mark_cur),
     .mark_prev(mark_prev),
+    .mark_aged(mark_aged),
     .time_now(time_now)
 );
 
@@ -78,7 +81,8 @@ whf_fcmd_decoder #(
     .cfg_data(cfg_data),
     .seg_window(seg_window),
     .ro_offset(ro_offset),
-    .ro_width(ro_width)
+    .ro_width(ro_width),
+    .ro_limit(ro_limit)
 );
 
 // Partitions, with the top's own scan sections stitched in after synthesis
@@ -87,7 +91,12 @@ wire [4*32-1:0] hit_data;
 wire [3:0]      hit_ready;
 wire [3:0]      hit_dropped;
 
-whf_hitfind u_hitfind_0 (
+// The hardened partition's netlist has no WIRES: a simulation that takes it
+// for the RTL ignores the override, which is right at WIRES = 8 only
+/* verilator lint_off PINNOTFOUND */
+whf_hitfind #(
+    .WIRES(WIRES)
+) u_hitfind_0 (
     .clk(clk),
     .rst_n(reset_n),
     .test_mode(test_mode),
@@ -105,7 +114,9 @@ whf_hitfind u_hitfind_0 (
     .hit_dropped(hit_dropped[0])
 );
 
-whf_hitfind u_hitfind_1 (
+whf_hitfind #(
+    .WIRES(WIRES)
+) u_hitfind_1 (
     .clk(clk),
     .rst_n(reset_n),
     .test_mode(test_mode),
@@ -123,7 +134,9 @@ whf_hitfind u_hitfind_1 (
     .hit_dropped(hit_dropped[1])
 );
 
-whf_hitfind u_hitfind_2 (
+whf_hitfind #(
+    .WIRES(WIRES)
+) u_hitfind_2 (
     .clk(clk),
     .rst_n(reset_n),
     .test_mode(test_mode),
@@ -141,7 +154,9 @@ whf_hitfind u_hitfind_2 (
     .hit_dropped(hit_dropped[2])
 );
 
-whf_hitfind u_hitfind_3 (
+whf_hitfind #(
+    .WIRES(WIRES)
+) u_hitfind_3 (
     .clk(clk),
     .rst_n(reset_n),
     .test_mode(test_mode),
@@ -158,6 +173,7 @@ whf_hitfind u_hitfind_3 (
     .hit_ready(hit_ready[3]),
     .hit_dropped(hit_dropped[3])
 );
+/* verilator lint_on PINNOTFOUND */
 
 // Write crossbar
 wire                            hold;
@@ -233,6 +249,7 @@ whf_segment_builder #(
     .return_right_valid(return_right_valid),
     .return_right_time(return_right_time),
     .mark_cur(mark_cur),
+    .mark_aged(mark_aged),
     .mark_prev_low(mark_prev[11:0]),
     .seg_window(seg_window),
     .seg_valid(seg_valid),
@@ -260,9 +277,11 @@ whf_readout #(
     .ecr(ecr),
     .tcount(tcount),
     .mark_cur(mark_cur),
+    .mark_aged(mark_aged),
     .mark_prev(mark_prev),
     .ro_offset(ro_offset),
     .ro_width(ro_width),
+    .ro_limit(ro_limit),
     .hit_dropped_any(|hit_dropped),
     .seg_dropped(seg_dropped),
     .discard(discard),

@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS ?= whf_hitfind whf_top whf_top_limit
+HANDOFF_LEVELS ?= whf_hitfind whf_top
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 1
@@ -20,13 +20,10 @@ HANDOFF_ODB_whf_hitfind ?= $(call signoff_file,whf_hitfind,odb)
 HANDOFF_GDS_whf_hitfind ?= $(call signoff_file,whf_hitfind,gds)
 HANDOFF_ODB_whf_top ?= $(call signoff_file,whf_top,odb)
 HANDOFF_GDS_whf_top ?= $(call signoff_file,whf_top,gds)
-HANDOFF_ODB_whf_top_limit ?= $(call signoff_file,whf_top_limit,odb)
-HANDOFF_GDS_whf_top_limit ?= $(call signoff_file,whf_top_limit,gds)
 
-# Constraints of each level; release 1.1's top (whf_top_limit) keeps the top's
+# Constraints of each level
 HANDOFF_SDC_whf_hitfind = constraints/whf_hitfind.sdc
 HANDOFF_SDC_whf_top = constraints/whf_top.sdc
-HANDOFF_SDC_whf_top_limit = constraints/whf_top.sdc
 
 # Liberty of each corner: the cells, and at the top the SRAM (typical view
 # only) and the partition's view of the corner's role
@@ -34,7 +31,6 @@ HANDOFF_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_s
 HANDOFF_MACRO_LIBS_whf_hitfind ?=
 HANDOFF_MACRO_LIBS_whf_top ?= $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
     $(BUILD)/whf_hitfind/whf_hitfind_ROLE.lib
-HANDOFF_MACRO_LIBS_whf_top_limit ?= $(HANDOFF_MACRO_LIBS_whf_top)
 HANDOFF_ROLE_ss_100C_1v60 = slow
 HANDOFF_ROLE_tt_025C_1v80 = typ
 HANDOFF_ROLE_ff_n40C_1v95 = fast

@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of whf_top, driven by the case files in tests/cases/
 `timescale 1ns/1ps
 
+// A patched copy of the design reads its own cases
+`ifndef WHF_CASES
+`define WHF_CASES "tests/cases/"
+`endif
+
 module whf_tb;
 
   localparam int MAX_STEPS = 1 << 17;
@@ -8,6 +13,9 @@ module whf_tb;
   localparam int MAX_REPORTS = 20;
   localparam int DRAIN_CYCLES = 32;
   localparam bit [5:0] FRAME_WIRE = 6'd63;
+  localparam int LIMIT_RESET = 4095;
+  localparam int LIMIT_SETTLE = 8;
+  localparam int LIMIT_ALL_RECORDS = 2048;
 
   typedef int index_queue_t[$];
 
@@ -78,6 +86,27 @@ module whf_tb;
   int event_records = 0;
   logic [12:0] event_number;
   bit hits_dropped_seen = 1'b0;
+
+  // Record limit state
+  // An accept within LIMIT_SETTLE cycles of a write to 0x053 may take the old or the new
+  // value, so every accept keeps both and a check passes with either.
+  int limit_settled = LIMIT_RESET;
+  int limit_pending [$];
+  longint limit_pending_cycle [$];
+  bit address_pending = 1'b0;
+  logic [11:0] address_word;
+  logic [12:0] accept_counter = '0;
+  logic [12:0] accept_number [$];
+  int accept_limit_old [$];
+  int accept_limit_new [$];
+  bit accept_ready [$];
+  int event_limit_old = LIMIT_RESET;
+  int event_limit_new = LIMIT_RESET;
+  bit event_over_limit = 1'b0;
+  int cut_events = 0;
+  int cut_words_max = 0;
+  int lost_with_limit = 0;
+  int lost_without_limit = 0;
 
   // Segment state
   int slot_count = 0;
@@ -336,6 +365,111 @@ module whf_tb;
       records_matched++;
   endfunction
 
+  // Record limit
+  function automatic int larger(int first, int second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic void pop_accept();
+    void'(accept_number.pop_front());
+    void'(accept_limit_old.pop_front());
+    void'(accept_limit_new.pop_front());
+    void'(accept_ready.pop_front());
+  endfunction
+
+  // An accept whose event never comes out is counted only when ro_ready was high at the
+  // accept, so that a loss caused by a stalled readout port does not count against the limit.
+  function automatic void drop_first_accept();
+    if (accept_ready[0]) begin
+      if (larger(accept_limit_old[0], accept_limit_new[0]) <= LIMIT_ALL_RECORDS)
+        lost_with_limit++;
+      else if (accept_limit_old[0] > LIMIT_ALL_RECORDS && accept_limit_new[0] > LIMIT_ALL_RECORDS)
+        lost_without_limit++;
+    end
+    pop_accept();
+  endfunction
+
+  // A reset clears the accepts still waiting, and they count as lost like the others
+  function automatic void clear_accepts();
+    while (accept_number.size() > 0)
+      drop_first_accept();
+    limit_settled = LIMIT_RESET;
+    limit_pending.delete();
+    limit_pending_cycle.delete();
+    address_pending = 1'b0;
+    accept_counter = '0;
+  endfunction
+
+  // Configuration packets, event-counter resets and accepts as the design takes them
+  function automatic void track_inputs();
+    if (!rst_n || release_cycle < 0) begin
+      clear_accepts();
+      return;
+    end
+    if (spec_cycle < 0)
+      return;
+
+    while (limit_pending.size() > 0 && spec_cycle - limit_pending_cycle[0] > LIMIT_SETTLE) begin
+      limit_settled = limit_pending.pop_front();
+      void'(limit_pending_cycle.pop_front());
+    end
+
+    if (fcmd_valid) begin
+      if (fcmd_data[15:12] == 4'd4 && address_pending && address_word == 12'h053) begin
+        limit_pending.push_back(int'(fcmd_data[11:0]));
+        limit_pending_cycle.push_back(spec_cycle);
+      end
+      if (fcmd_data[15:12] == 4'd2)
+        accept_counter = '0;
+      address_pending = fcmd_data[15:12] == 4'd3;
+      address_word = fcmd_data[11:0];
+    end else begin
+      address_pending = 1'b0;
+    end
+
+    if (l1a_valid) begin
+      accept_number.push_back(accept_counter);
+      accept_limit_old.push_back(limit_settled);
+      accept_limit_new.push_back(limit_pending.size() > 0 ? limit_pending[$] : limit_settled);
+      accept_ready.push_back(ro_ready);
+      accept_counter++;
+    end
+  endfunction
+
+  // Events leave in the order of their accepts, so the accepts before the one that a header
+  // names were lost.
+  function automatic void open_event(logic [31:0] word);
+    event_limit_old = LIMIT_RESET;
+    event_limit_new = LIMIT_RESET;
+    event_over_limit = 1'b0;
+    while (accept_number.size() > 0 && accept_number[0] != word[12:0])
+      drop_first_accept();
+    if (accept_number.size() == 0) begin
+      fail($sformatf("header %08h names no accept", word));
+      return;
+    end
+    event_limit_old = accept_limit_old[0];
+    event_limit_new = accept_limit_new[0];
+    pop_accept();
+  endfunction
+
+  function automatic void check_limit(logic [31:0] word);
+    bit reached_old;
+    bit reached_new;
+    reached_old = event_records == event_limit_old;
+    reached_new = event_records == event_limit_new;
+    if (word[6] && !reached_old && !reached_new)
+      fail($sformatf("trailer %08h of event %0d says cut after %0d records, its limit is %0d", word,
+                     event_number, event_records, event_limit_new));
+    else if (!word[6] && reached_old && reached_new)
+      fail($sformatf("trailer %08h of event %0d is not cut, but its %0d records reach its limit", word,
+                     event_number, event_records));
+    if (word[6]) begin
+      cut_events++;
+      cut_words_max = larger(cut_words_max, event_records + 2);
+    end
+  endfunction
+
   function automatic void check_framing(logic [31:0] word);
     if (word[30:25] == FRAME_WIRE && !word[31]) begin
       if (event_open)
@@ -343,6 +477,7 @@ module whf_tb;
       event_open = 1'b1;
       event_records = 0;
       event_number = word[12:0];
+      open_event(word);
     end else if (word[30:25] == FRAME_WIRE) begin
       if (word[12])
         hits_dropped_seen = 1'b1;
@@ -350,8 +485,10 @@ module whf_tb;
         fail($sformatf("trailer %08h without a header", word));
       else if (word[24:13] != 12'(event_records))
         fail($sformatf("trailer %08h counts %0d records, %0d were sent", word, word[24:13], event_records));
-      else if (word[6:0] != event_number[6:0])
-        fail($sformatf("trailer %08h carries event %0d, header had %0d", word, word[6:0], event_number));
+      else if (word[5:0] != event_number[5:0])
+        fail($sformatf("trailer %08h carries event %0d, header had %0d", word, word[5:0], event_number));
+      if (event_open)
+        check_limit(word);
       event_open = 1'b0;
     end else begin
       if (word[30:25] > 6'd31)
@@ -359,6 +496,11 @@ module whf_tb;
       if (!event_open)
         fail($sformatf("record %08h outside an event", word));
       event_records++;
+      if (event_open && !event_over_limit && event_records > larger(event_limit_old, event_limit_new)) begin
+        fail($sformatf("event %0d sends record %0d, its limit is %0d", event_number, event_records,
+                       larger(event_limit_old, event_limit_new)));
+        event_over_limit = 1'b1;
+      end
     end
   endfunction
 
@@ -456,6 +598,7 @@ module whf_tb;
     #(period_ns / 8.0);
     apply(step);
     spec_cycle = bench_cycle - release_cycle - release_delay;
+    track_inputs();
     #(period_ns * 5.0 / 8.0);
     observe();
   endtask
@@ -469,6 +612,8 @@ module whf_tb;
     if (ro_next < ro_count)
       fail($sformatf("%0d of %0d expected readout words never came, next is %08h (line %0d)",
                      ro_count - ro_next, ro_count, ro_expect[ro_next][31:0], ro_next + 1));
+    while (accept_number.size() > 0)
+      drop_first_accept();
 
     left = match_side(1'b0, unmatched);
     if (left >= 0)
@@ -493,6 +638,14 @@ module whf_tb;
           figure = 31;
       end
       $display("FIGURE samples_per_cycle %0d", figure);
+    end
+    if (test_name == "limit") begin
+      if (cut_events == 0)
+        fail("no event was cut, so the record limit was not checked");
+      $display("FIGURE limit_accepts_lost %0d", lost_with_limit);
+      $display("FIGURE nolimit_accepts_lost %0d", lost_without_limit);
+      $display("FIGURE limit_event_words %0d", cut_words_max);
+      $display("FIGURE limit_cut_events %0d", cut_events);
     end
     if (test_name == "nocontention") begin
       if (latency_max < 0)
@@ -528,19 +681,19 @@ module whf_tb;
       fail("no +test=NAME given");
       loaded = 1'b0;
     end else begin
-      stim_count = count_words({"tests/cases/", test_name, ".stim"}, 92, MAX_STEPS);
-      ro_count = count_words({"tests/cases/", test_name, ".ro"}, 16, MAX_WORDS);
-      seg_count = count_words({"tests/cases/", test_name, ".seg"}, 16, MAX_WORDS);
+      stim_count = count_words({`WHF_CASES, test_name, ".stim"}, 92, MAX_STEPS);
+      ro_count = count_words({`WHF_CASES, test_name, ".ro"}, 16, MAX_WORDS);
+      seg_count = count_words({`WHF_CASES, test_name, ".seg"}, 16, MAX_WORDS);
       if (stim_count <= 0 || ro_count < 0 || seg_count < 0)
         loaded = 1'b0;
     end
 
     if (loaded) begin
-      $readmemh({"tests/cases/", test_name, ".stim"}, stim, 0, stim_count - 1);
+      $readmemh({`WHF_CASES, test_name, ".stim"}, stim, 0, stim_count - 1);
       if (ro_count > 0)
-        $readmemh({"tests/cases/", test_name, ".ro"}, ro_expect, 0, ro_count - 1);
+        $readmemh({`WHF_CASES, test_name, ".ro"}, ro_expect, 0, ro_count - 1);
       if (seg_count > 0)
-        $readmemh({"tests/cases/", test_name, ".seg"}, seg_expect, 0, seg_count - 1);
+        $readmemh({`WHF_CASES, test_name, ".seg"}, seg_expect, 0, seg_count - 1);
       build_slots();
       for (int line = 0; line < ro_count; line++)
         if (is_record(ro_expect[line][31:0]))

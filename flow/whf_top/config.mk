@@ -18,11 +18,18 @@ MACRO_LIBS_TYP = $(KIT_VIEWS)/$(SRAM).lib $(PARTITION_DIR)/whf_hitfind_typ.lib
 
 # Synthesis: the partition is a hardened block
 export SYNTH_BLACKBOXES = whf_hitfind
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/whf_top/hardened.tcl
+# Synthesis reads the partition's RTL in place of its Liberty view, whose
+# cell has no WIRES parameter to take (the Makefile passes this list)
+MACRO_LIBS_SYNTH = $(KIT_VIEWS)/$(SRAM).lib
 
 # Floorplan: 46% of the core counting SRAMs and partitions, about 2:1
 export OUTLINE_UTILIZATION = 46
 export OUTLINE_ASPECT = 2.0
 export OUTLINE_MARGIN = 10.0
+# The core of release 1.0's outline (3,595.36 x 1,811.52 um die), which the
+# readout repair keeps
+export OUTLINE_CORE_SIZE = 3575.12 1789.76
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/whf_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/whf_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/whf_top/pdn.tcl

@@ -780,9 +780,10 @@ def readout():
               "the next accept is event 13")
     case.note("an event-counter reset in the same cycle as an accept numbers that event 0")
     case.note("offset 300 and width 256, twenty hits on wire 0 and two on wire 2 in the window, "
-              "and ro_ready low for 33,000 cycles: the stalled event finishes wire 0 and ends "
-              "with data lost, and the accept that waited behind it is a header and a "
-              "data-lost trailer")
+              "and ro_ready low for 33,000 cycles: the stalled event sends the 16 records of wire 0 "
+              "that fit in the readout FIFO and the ro_data register, ends with data lost at the "
+              "next entry, and the accept that waited behind it is a header and a data-lost "
+              "trailer")
     case.note("offset and width 1024: 66 hits on wire 16, so its ring is full and every entry is "
               "in the window, read back while wire 24 is written every 12 cycles")
     case.write(20, 0x052, 64)
@@ -818,6 +819,9 @@ def readout():
     case.accept(8300, 8300)
     case.ready(8350, 8350 + 33000, "low")
     case.accept(9000, 8300)
+    case.write(9010, 0x053, 0)
+    case.accept(9030, 8300)
+    case.write(9050, 0x053, 4095)
 
     # A full ring read to its last entry while the ring eight above it is written
     deep = 41600
@@ -1031,8 +1035,219 @@ def testmode():
     return case
 
 
+def limit():
+    case = Case("limit", "the record limit: where events are cut, when the limit is taken, a "
+                "burst with and without a limit, and reset")
+    case.note("readout offset and width 256. Two records on wire 0, two on wire 5 with a newer "
+              "hit after the window, and one on wire 9, read by five accepts of one window with "
+              "limits 2 (cut on the last record of ring 0), 3 (cut on the first record of ring "
+              "5, after the newer entry is skipped), 5 (the event's record count, cut), 6 (no "
+              "cut) and 0 (header and trailer only, cut)")
+    case.note("limit 20 for an event of 24 records on wires 16 and 20. Limit 4095 is written "
+              "after its accept and before its readout, and limit 1 while its scan stalls on "
+              "ro_ready low, so it sends 20 records and is cut. Nine accepts of an empty window "
+              "arrive during the stall, the ninth is lost, and the cut trailer flags it. A later "
+              "accept of the same window takes limit 1")
+    case.note("offset and width 1024 and a burst of 16 records on every wire, read by sixteen "
+              "accepts 32 cycles apart with no limit, so that seven are lost. A second burst "
+              "read in the same way with limit 4 loses none")
+    case.note("twenty accepts with limit 0 bring the event number past 63, and event 68, of "
+              "limit 4095, reads an empty window and is not cut. The trailers carry the low six "
+              "bits of the number")
+    case.note("limit 20 again and an event of 24 records that stalls on ro_ready low with five "
+              "words taken, a second accept queued behind it, then a reset. After the reset an "
+              "event of 24 records is read whole with the limit back at 4095")
+    case.write(10, 0x051, 256)
+    case.write(12, 0x052, 256)
+
+    # Where the cut falls
+    case.pulse(0, 200)
+    case.pulse(0, 300)
+    case.pulse(5, 250)
+    case.pulse(5, 350)
+    case.pulse(5, 500)
+    case.pulse(9, 280)
+    for index, value in enumerate((2, 3, 5, 6, 0)):
+        case.write(580 + 50 * index, 0x053, value)
+        case.accept(600 + 50 * index, 456)
+
+    # Limit taken at the accept, and an accept lost behind a cut event
+    for index in range(12):
+        case.pulse(16, 1100 + 12 * index, NARROW)
+        case.pulse(20, 1106 + 12 * index, NARROW)
+    case.write(1250, 0x053, 20)
+    case.accept(1300, 1300)
+    case.write(1340, 0x053, 4095)
+    case.ready(1400, 2000, "low")
+    for index in range(9):
+        case.accept(1500 + 10 * index, 1000)
+    case.write(1600, 0x053, 1)
+    case.accept(2100, 1300)
+
+    # Bursts read without and with a limit
+    def burst(at):
+        for wire in range(WIRE_COUNT):
+            for index in range(16):
+                case.pulse(wire, at + 5 * wire + 12 * index, NARROW)
+
+    case.write(2500, 0x051, 1024)
+    case.write(2502, 0x052, 1024)
+    case.write(2504, 0x053, 4095)
+    burst(3000)
+    for index in range(16):
+        case.accept(3400 + 32 * index, 3380)
+    case.write(11900, 0x053, 4)
+    burst(12000)
+    for index in range(16):
+        case.accept(12400 + 32 * index, 12380)
+
+    # Event numbers past 63, with and without a cut
+    case.write(13000, 0x053, 0)
+    for index in range(20):
+        case.accept(13020 + 16 * index, 13000)
+    case.write(13400, 0x053, 4095)
+    case.write(13402, 0x051, 256)
+    case.write(13404, 0x052, 256)
+    case.accept(13420, 13420)
+
+    # Reset while a cut event stalls
+    case.write(13640, 0x053, 20)
+    for index in range(12):
+        case.pulse(24, 13700 + 12 * index, NARROW)
+        case.pulse(28, 13706 + 12 * index, NARROW)
+    case.accept(13900, 13900)
+    case.ready(14020, 14500, "low")
+    case.ready(14505, 14550, "low")
+    case.accept(14050, 13900)
+    case.reset(14550, 16)
+
+    case.write(10, 0x051, 256)
+    case.write(12, 0x052, 256)
+    case.command(20, ADDRESS, 0x053)
+    for index in range(12):
+        case.pulse(24, 100 + 12 * index, NARROW)
+        case.pulse(28, 106 + 12 * index, NARROW)
+    case.accept(300, 300)
+    return case
+
+
+def stall():
+    case = Case("stall", "events that wait more than 2^17 cycles behind ro_ready low")
+    case.note("readout offset 200 and width 150. A clean hit on every wire, 2 cycles apart, and "
+              "eight accepts 3 cycles apart, whose windows hold the hits of wires 0 to 13 for the "
+              "first and of wires 0 to 24 for the last")
+    case.note("ro_ready falls 12 cycles after the first accept and stays low for 135,890 cycles. "
+              "The first event (14 records) fits in the readout FIFO and the ro_data register "
+              "with its trailer, and the header of the second one fills them, so every run of "
+              "the model holds the scan at the same point")
+    case.note("once ro_ready rises, the second event ends with data lost before its first entry "
+              "read, and the six behind it, which waited more than 2^17 cycles past their "
+              "window ends, follow at once as a header and a data-lost trailer each")
+    case.note("a hit on every wire and an accept after the stall are read normally")
+    case.write(10, 0x051, 200)
+    case.write(12, 0x052, 150)
+    first = 1000
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, first - 78 + 2 * wire)
+    for index in range(8):
+        case.accept(first + 3 * index, first + 3 * index)
+    rise = first + 12 + 135890
+    case.ready(first + 12, rise, "low")
+
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, rise + 300 + 4 * wire)
+    case.accept(rise + 600, rise + 480)
+    return case
+
+
+def wrap():
+    case = Case("wrap", "an event whose scan is held until 2^18 cycles after its window start")
+    case.note("readout offset and width 512. An event with 14 records fills the readout FIFO "
+              "and the ro_data register with its header, records and trailer, together with the "
+              "header of the next event, while ro_ready is low")
+    case.note("the next event's window [1000, 1512) holds two hits on every odd wire and three on "
+              "every even wire. ro_ready stays low until 2^18 + 400 cycles after its window start, "
+              "and every wire w gets a new hit 2^18 + 5 + 6 w cycles after it, whose 18-bit time "
+              "lies in the window")
+    case.note("the event ends with data lost before its first entry read and sends no record. The "
+              "new hits were written after the event became ready, so they are never read for it")
+    case.note("an accept after the stall reads the new hits with their own times")
+    case.write(10, 0x051, 512)
+    case.write(12, 0x052, 512)
+    for wire in range(14):
+        case.pulse(wire, 400 + 6 * wire)
+    case.accept(700, 700)
+
+    start = 1000
+    for wire in range(WIRE_COUNT):
+        for index in range(3 if wire % 2 == 0 else 2):
+            case.pulse(wire, start + 10 + 6 * wire + 150 * index)
+    case.accept(start + 512, start + 512)
+    alias = start + (1 << 18)
+    case.ready(750, alias + 400, "low")
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, alias + 5 + 6 * wire)
+    case.accept(alias + 700, alias + 500)
+    return case
+
+
+def recover():
+    case = Case("recover", "the readout catches up after a stall under steady load")
+    case.note("readout offset and width 100. Every wire gets a clean hit every 128 cycles, wire w "
+              "at phase 37 w mod 128, which makes 0.25 hits a cycle and keeps neighbor hits far "
+              "apart")
+    case.note("an accept every 600 cycles whose T reads as its own cycle, so that its window is "
+              "the 100 cycles before it")
+    case.note("ro_ready low from cycle 6,000 to 7,500. The events queued behind the stall cost no "
+              "more than the others, so the queue drains, no accept is lost, and every event "
+              "sends the hits of its window")
+    end = 46000
+    case.write(10, 0x051, 100)
+    case.write(12, 0x052, 100)
+    for wire in range(WIRE_COUNT):
+        for cycle in range(200 + 37 * wire % 128, end - 300, 128):
+            case.pulse(wire, cycle)
+    for cycle in range(600, end, 600):
+        case.accept(cycle, cycle)
+    case.ready(6000, 7500, "low")
+    return case
+
+
+def marks():
+    case = Case("marks", "a current mark 2^17 and 2^18 cycles old in segment, record and accept times")
+    mark = 64
+    case.note("a single bunch-counter reset makes cycle 64 the current mark, and the previous mark "
+              "stays 0")
+    case.note("hits on wires 23 and 24 in cycles 133,146 and 133,147, 2^17 + 2,011 cycles after "
+              "the mark, give one segment, from either wire depending on the write order, whose "
+              "time is taken against the mark (2010 or 2011). An accept in cycle 133,387 reads a "
+              "later hit of wire 24 with time 2160")
+    case.note("offset 100 and width 200, and an accept in cycle a = 64 + 2^18 + 100 with T = 3000, "
+              "which reads as cycle a - 1196 against the current mark. Every wire has a hit in "
+              "the window [a - 1296, a - 1096), neighbors 6 cycles apart, and the records carry "
+              "their times against mark 64 (wire 0 is 2905)")
+    case.note("a neighbor pair on wires 2 and 3 before that window, 2^18 - 1,396 cycles after the "
+              "mark, gives a segment whose time is taken against the mark too (2700)")
+    case.command(mark, BCR)
+
+    case.pulse(23, 133146)
+    case.pulse(24, 133147)
+    case.pulse(24, 133296)
+    case.accept(133387, (133350 - mark) & 0xFFF)
+
+    case.write(140000, 0x051, 100)
+    case.write(140002, 0x052, 200)
+    accept = mark + (1 << 18) + 100
+    case.pulse(2, accept - 1500)
+    case.pulse(3, accept - 1496)
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, accept - 1291 + 6 * wire)
+    case.accept(accept, 3000)
+    return case
+
+
 CASES = [nocontention, workload, pileup, pedestal, times, quiet, config, readout, reset, conflict,
-         testmode]
+         testmode, limit, stall, wrap, recover, marks]
 
 
 def main():

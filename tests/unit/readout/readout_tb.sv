@@ -52,6 +52,7 @@ wire [11:0] cfg_data;
 wire [4:0]  seg_window;
 wire [11:0] ro_offset;
 wire [11:0] ro_width;
+wire [11:0] ro_limit;
 wire [17:0] tcount;
 wire [17:0] mark_cur;
 wire [17:0] mark_prev;
@@ -86,7 +87,8 @@ whf_fcmd_decoder #(.WIRES(WIRES)) u_decoder (
     .cfg_data(cfg_data),
     .seg_window(seg_window),
     .ro_offset(ro_offset),
-    .ro_width(ro_width)
+    .ro_width(ro_width),
+    .ro_limit(ro_limit)
 );
 
 whf_timebase u_timebase (
@@ -115,6 +117,7 @@ whf_readout #(.WIRES(WIRES)) u_readout (
     .mark_prev(mark_prev),
     .ro_offset(ro_offset),
     .ro_width(ro_width),
+    .ro_limit(ro_limit),
     .hit_dropped_any(hit_dropped_any),
     .seg_dropped(seg_dropped),
     .discard(discard),
@@ -412,7 +415,7 @@ task automatic expect_ring(input int r, input logic [17:0] start, input logic [1
     end
 endtask
 
-// Expected words of one event from the ring contents. flags is
+// Expected words of one uncut event from the ring contents. flags is
 // {hits dropped, segments dropped, ring overwritten, accept lost,
 // data lost, packet discarded}; rings_read cuts the scan for data lost.
 task automatic expect_event(input logic [11:0] t, input logic [12:0] number, input logic [17:0] start,
@@ -424,7 +427,7 @@ task automatic expect_event(input logic [11:0] t, input logic [12:0] number, inp
     for (int r = 0; r < rings_read; r++) begin
         expect_ring(r, start, stop, mark, count);
     end
-    expected.push_back({1'b1, 6'd63, count[11:0], flags, number[6:0]});
+    expected.push_back({1'b1, 6'd63, count[11:0], flags, 1'b0, number[5:0]});
 endtask
 
 task automatic wait_quiet(input int cycles);
@@ -632,7 +635,7 @@ always @(posedge clk) begin
             expect_ring(u_readout.u_scan.ring, stream_start, stream_stop, stream_mark, stream_count);
         end
         if (u_readout.u_scan.trailer_push) begin
-            expected.push_back({1'b1, 6'd63, stream_count[11:0], 6'd0, stream_number[6:0]});
+            expected.push_back({1'b1, 6'd63, stream_count[11:0], 6'd0, 1'b0, stream_number[5:0]});
         end
     end
 end
@@ -984,7 +987,7 @@ task automatic test_boundary();
             word = u_rings.mirror[r][u_rings.wptr[r] - 6'(j + 1)];
             expected.push_back({word[31], r[5:0], word[24:13], word[12:0]});
         end
-        expected.push_back({1'b1, 6'd63, count[11:0], (r == 13) ? 6'd0 : 6'b001000, 7'(r - 10)});
+        expected.push_back({1'b1, 6'd63, count[11:0], (r == 13) ? 6'd0 : 6'b001000, 1'b0, 6'(r - 10)});
         while (!trigger_hit) begin
             next_cycle();
         end
@@ -993,6 +996,47 @@ task automatic test_boundary();
     end
     compare_words("boundary");
     $display("boundary: %0d same-edge reads in the stand-in", u_rings.conflicts);
+endtask
+
+// Cut on the last record before an overwritten entry: limit 63 on a full
+// ring whose oldest slot is written in the grant cycle of its read. That
+// read is still in flight when the 63rd record is sent, so the trailer
+// says cut and not ring overwritten.
+task automatic test_cutoverwrite();
+    int          accept;
+    logic [31:0] word;
+    reset_design();
+    cfg_write(12'h051, 12'd3000);
+    cfg_write(12'h052, 12'd2900);
+    cfg_write(12'h053, 12'd63);
+    goto_cycle(200);
+    for (int i = 0; i < 64; i++) begin
+        write_hit(10, tcount, 1000 + i, 0);
+    end
+    accept = tcount + 110;
+    goto_cycle(accept);
+    send_l1a(12'(accept));
+    expected.push_back({1'b0, 6'd63, 12'(accept), 13'd0});
+    while (!(u_readout.u_scan.state == 3'd2 && u_readout.u_scan.ring == 6'd10)) begin
+        next_cycle();
+    end
+    trigger_ring = 6'd10;
+    trigger_bank = 3'd2;
+    trigger_addr = {2'd1, u_rings.wptr[10] - 6'd64};
+    trigger_delay = 1'b0;
+    trigger_hit = 1'b0;
+    trigger_armed = 1'b1;
+    for (int j = 0; j < 63; j++) begin
+        word = u_rings.mirror[10][u_rings.wptr[10] - 6'(j + 1)];
+        expected.push_back({word[31], 6'd10, word[24:13], word[12:0]});
+    end
+    expected.push_back({1'b1, 6'd63, 12'd63, 6'd0, 1'b1, 6'd0});
+    while (!trigger_hit) begin
+        next_cycle();
+    end
+    trigger_armed = 1'b0;
+    wait_quiet(20);
+    compare_words("cut before an overwritten entry");
 endtask
 
 initial begin
@@ -1028,6 +1072,8 @@ initial begin
         test_datalost();
     end else if (test == "boundary") begin
         test_boundary();
+    end else if (test == "cutoverwrite") begin
+        test_cutoverwrite();
     end else begin
         fail({"unknown test ", test});
     end

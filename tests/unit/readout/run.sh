@@ -77,6 +77,8 @@ runs=(
     "test=datalost ready=toggle"
     "test=boundary write_lag=1"
     "test=boundary write_lag=2"
+    "test=cutoverwrite write_lag=1"
+    "test=cutoverwrite write_lag=2"
 )
 
 # A run passes when it prints PASS and no ERROR or FAIL line

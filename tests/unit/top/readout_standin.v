@@ -16,6 +16,7 @@ module whf_readout #(
     input  wire [17:0] mark_prev,
     input  wire [11:0] ro_offset,
     input  wire [11:0] ro_width,
+    input  wire [11:0] ro_limit,
     input  wire        hit_dropped_any,
     input  wire        seg_dropped,
     input  wire        discard,
