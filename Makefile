@@ -391,7 +391,7 @@ route-probe: place-hitfind place-top
 	    $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
 
 # Reference model, cases, bench and probe
-.PHONY: model-test cases cases-check bench bench-wires probe
+.PHONY: model-test cases cases-check harness-check bench bench-wires probe
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -405,6 +405,10 @@ cases-check:
 	cp -r model tests $(BUILD)/cases-check/
 	cd $(BUILD)/cases-check && $(PYTHON) tests/cases/generate.py > /dev/null
 	diff -r -q -x '__pycache__' tests/cases $(BUILD)/cases-check/tests/cases
+
+# The partition's bench holds the top's RTL without the WIRES override
+harness-check:
+	$(PYTHON) tb/partition_harness.py --check
 
 bench: bench-wires
 	tb/run_bench.sh
@@ -450,7 +454,7 @@ routed-bad-inputs: handoff
 # placement. The function checks and the flow run side by side in two
 # lanes, each step's output in build/ci/logs; the closing line counts the
 # steps.
-CI_FUNCTION = model-test cases-check ci-signoff-top ci-signoff-hitfind bench-wires probe xcheck checks-bad-inputs
+CI_FUNCTION = model-test cases-check harness-check ci-signoff-top ci-signoff-hitfind bench-wires probe xcheck checks-bad-inputs
 CI_FLOW = ci-flow early check-floorplan
 CI_LOGS = $(BUILD)/ci/logs
 .PHONY: ci ci-lane ci-signoff-top ci-signoff-hitfind

@@ -30,7 +30,7 @@
       "rtl/whf_readout_fifo.v",
       "rtl/whf_readout_scan.v",
       "rtl/whf_readout.v",
-      "rtl/whf_top.v",
+      "tb/whf_top_partition.v",
       "tb/whf_tb.sv"
     ],
     "inc": [],
