@@ -36,7 +36,7 @@
     "seconds": 40,
     "plusargs": ["+test=nocontention", "+test=workload", "+test=pileup", "+test=pedestal", "+test=times",
                  "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset",
-                 "+test=testmode", "+test=limit"],
+                 "+test=limit", "+test=aging"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -39,7 +39,7 @@
     "instance": "dut.u_hitfind_0",
     "plusargs": ["+test=nocontention", "+test=workload", "+test=pileup", "+test=pedestal", "+test=times",
                  "+test=quiet", "+test=config", "+test=readout", "+test=conflict", "+test=reset",
-                 "+test=testmode"],
+                 "+test=limit", "+test=aging"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -210,22 +210,22 @@ run records (Runs).
      - The sweep empties a ring between the start point and the scan, and a later write makes its fill count smaller than the writes since the point.
      - low
      - A ring whose fill count is not above the writes since the point is skipped. A ring is swept only when its newest entry is more than 2^16 cycles old, so either every entry of the ring lies before the window, or the window start is over 2^15 cycles old and the event ends with ``data lost``.
-     - None beyond the data-lost cases of run ``stall``.
+     - None beyond the data-lost cases of run ``aging``.
    * - A5
-     - An event that waited more than 2^17 cycles looks as if its window lay in the future, and one that waited 2^18 cycles matches hits that are 2^18 cycles newer than its window (issue cases of section 1).
+     - An event that waited more than 2^17 cycles looks as if its window lay in the future, and one that waited 2^18 cycles matches hits that are 2^18 cycles newer than its window.
      - high
      - Ready and the window start's 2^15 age are flags judged in every cycle from the accept on, in the queue and in the scan, and a ring whose first read waits for room is judged again up to that read.
-     - Bench run ``stall`` (both cases).
+     - Bench run ``aging`` (a stall past 2^18 cycles with hits 2^18 cycles newer than the window, and six events that wait between 2^17 and 2^18 cycles).
    * - A6
      - A bunch-counter mark 2^17 cycles old or more folds in the 18-bit tests of the segment compare and of the accept conversion, which then take the previous mark.
      - medium
      - The time base flags a mark 2^16 cycles old or more, and both units take the current mark while the flag is set.
-     - Bench run ``marks`` (both cases).
+     - Bench run ``aging`` (a segment 2^17 + 2,011 cycles after the only mark, and an accept 2^18 + 100 cycles after it).
    * - A7
-     - After one legal stall the readout never catches up at a load that it sustained before (issue case of section 2).
+     - After one legal stall the readout never catches up at a load that it sustained before.
      - high
      - The start points make an event's cost independent of its wait.
-     - Bench run ``recover``.
+     - Bench run ``readout`` (its last part: 0.25 hits a cycle, an accept every 600 cycles and a stall of 1,500 cycles, after which no accept is lost).
    * - A8
      - The points cost about 1,730 flops and a 192-bit head multiplexer.
      - low

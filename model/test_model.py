@@ -5,8 +5,8 @@ from dataclasses import replace
 
 from hitfinder import Channel, Record, WireSettings
 from stimulus import MAX_REPEAT, Step, compress, pack, unpack
-from whf_model import (EpochState, ModelError, Options, Registers, Timeline, decode_commands,
-                       route_records, simulate)
+from whf_model import (EpochState, Event, ModelError, Options, Registers, Timeline, Write,
+                       decode_commands, route_records, simulate)
 
 RESET = 16
 ORIGIN = RESET + 2
@@ -186,6 +186,21 @@ class TimeTest(unittest.TestCase):
         # No reset yet: both marks are 0
         self.assertEqual(self.conversion([], 5000, 100), (0, 4196))
 
+    def test_conversion_against_an_old_mark(self):
+        # The current mark stays in force however old it is, for accepts 2^17 + 2,251 and
+        # 2^18 + 100 cycles after it
+        self.assertEqual(self.conversion([64], 133387, 2214), (64, 133350))
+        accept = 64 + (1 << 18) + 100
+        self.assertEqual(self.conversion([64], accept, 3000), (64, accept - 1196))
+
+    def test_segment_against_an_old_mark(self):
+        # Wires 22 and 23 share a partition, so wire 23 surely sees wire 22 four cycles back,
+        # 2^17 + 2,014 cycles after the mark
+        steps = stimulus(134000, pulses=[(22, 133146, CLEAN), (23, 133150, CLEAN)],
+                         commands=[(64, 0x1000)])
+        segment = (23 << 26) | (2014 << 14) | (1 << 13) | (4 << 6)
+        self.assertEqual(simulate(steps).segments, [(0, segment)])
+
 
 class ReadoutTest(unittest.TestCase):
     def test_event_words(self):
@@ -231,6 +246,64 @@ class ReadoutTest(unittest.TestCase):
         steps = stimulus(1500, commands=[(10, 0x4001)], accepts=[(300, 50), (800, 50)])
         trailers = [word for word in words(simulate(steps)) if word >> 25 == 0x7F]
         self.assertEqual(trailers, [trailer(0, 0, flags=1 << 7), trailer(0, 1)])
+
+
+class StartPointTest(unittest.TestCase):
+    @staticmethod
+    def ring(times):
+        writes = [Write(index, Record(0, time, 100, False, time + 8), time + 10, 0)
+                  for index, time in enumerate(times)]
+        return EpochState(None, decode_commands([]), None, writes, Options())
+
+    @staticmethod
+    def event(accept, start, width):
+        return Event(0, None, accept, accept, 0, 0, 0, start + width, start, width, 4095)
+
+    def test_entries_after_ready_are_not_read(self):
+        # Window [250, 350), ready in cycle 478, so the write of 700 is not read
+        scan = self.ring([100, 300, 420, 700]).ring_content(0, self.event(460, 250, 100), 4095)
+        self.assertEqual([(kind, write.time) for kind, write in scan],
+                         [("newer", 420), ("in", 300), ("older", 100)])
+
+    def test_late_accept_is_ready_at_once(self):
+        scan = self.ring([100, 300, 420, 700]).ring_content(0, self.event(800, 250, 100), 4095)
+        self.assertEqual([(kind, write.time) for kind, write in scan],
+                         [("newer", 700), ("newer", 420), ("in", 300), ("older", 100)])
+
+    def test_overwrite_below_the_start_point(self):
+        # Entry 1 below the start point goes with the 63rd write after it
+        state = self.ring([100, 300] + [500 + 20 * index for index in range(63)])
+        state.check_overwrite(0, 478, 1, 500 + 20 * 61 + 10)
+        with self.assertRaises(ModelError):
+            state.check_overwrite(0, 478, 1, 500 + 20 * 62 + 10)
+
+    def test_wait_past_2_18_is_data_lost(self):
+        # The first event's header, 14 records and trailer and the second event's header fill
+        # the FIFO and ro_data, and the second event waits until 2^18 + 400 cycles after its
+        # window start. Its age does not wrap, so it ends with data lost at the first read of
+        # ring 0, which waited for room.
+        pulses = [(wire, 250 + 6 * wire, CLEAN) for wire in range(14)]
+        commands = [(10, 0x3051), (11, 0x4100), (12, 0x3052), (13, 0x4100)]
+        rise = 254 + (1 << 18) + 400
+        steps = stimulus(rise + 1000, pulses=pulses, commands=commands,
+                         accepts=[(500, 500), (510, 510)], ready_low=[(520, rise)])
+        records = [record(wire, 250 + 6 * wire, CLEAN_CHARGE) for wire in range(14)]
+        self.assertEqual(words(simulate(steps)),
+                         [header(500, 0)] + records + [trailer(14, 0), header(510, 1),
+                                                       trailer(0, 1, DATA_LOST)])
+
+    def test_data_lost_judged_up_to_the_first_read(self):
+        # Twenty records on wire 0 and ro_ready low for 33,000 cycles. The ring's first read
+        # came long before, so the ring is read to its end, and ring 1 finds the window start
+        # too old.
+        pulses = [(0, 1000 + 12 * index, NARROW) for index in range(20)]
+        commands = [(10, 0x3051), (11, 0x412C), (12, 0x3052), (13, 0x4100)]
+        steps = stimulus(36000, pulses=pulses, commands=commands, accepts=[(1300, 1300)],
+                         ready_low=[(1350, 34350)])
+        prediction = words(simulate(steps))
+        self.assertEqual([word >> 13 & 0xFFF for word in prediction[1:-1]],
+                         [1228 - 12 * index for index in range(20)])
+        self.assertEqual(prediction[-1], trailer(20, 0, DATA_LOST))
 
 
 class LimitTest(unittest.TestCase):

@@ -425,10 +425,12 @@ def route_records(records, stall):
         pressed = first < len(times) and times[first] <= record.close + PRESSURE_AFTER
         # Four entries per wire: under backpressure a record is safe when fewer than four older
         # ones of its wire can still be waiting.
-        horizon = waits[record.wire] + stall + 8
-        recent = [r for r in records
-                  if r.wire == record.wire and record.close - horizon <= r.close <= record.close]
-        maybe = pressed and len(recent) > RECORD_FIFO_DEPTH
+        maybe = False
+        if pressed:
+            horizon = waits[record.wire] + stall + 8
+            recent = [r for r in records
+                      if r.wire == record.wire and record.close - horizon <= r.close <= record.close]
+            maybe = len(recent) > RECORD_FIFO_DEPTH
         if id(record) in full:
             if not pressed:
                 dropped.append(record)
@@ -765,11 +767,17 @@ class EpochState:
                 return "older"
             return "in" if write.time < event.start + event.width else "newer"
 
+        # A write comes after its record closes, and a record closes within a few cycles of
+        # its time, so the writes that can be present all close before the start point.
+        closes = self.ring_times(wire)[3]
+        ring = ring[:bisect.bisect_left(closes, ready + READY_SPREAD)]
         surely = [w for w in ring if w.latest < ready]
         maybe = [w for w in ring if w.estimate < ready + READY_SPREAD and ready <= w.latest]
         scans = []
         for present in (surely, surely + maybe):
-            present = self.live_entries(sorted(present, key=lambda w: w.index), ready)
+            # Sweeps before the last RING_DEPTH + 1 entries cannot change the newest RING_DEPTH
+            present = sorted(present, key=lambda w: w.index)[-(RING_DEPTH + 1):]
+            present = self.live_entries(present, ready)
             scan = []
             found = 0
             for write in reversed(present[-RING_DEPTH:]):
@@ -794,7 +802,7 @@ class EpochState:
         """Stops the generator when writes after the start point can reach the entry at
         ``position`` below it by read_cycle. Every entry read counts, also a newer one that is
         skipped, because an overwrite of any of them ends the ring with its flag."""
-        estimates, latests, late = self.ring_times(wire)
+        estimates, latests, late, _ = self.ring_times(wire)
         later = (bisect.bisect_right(estimates, read_cycle) - bisect.bisect_left(latests, ready)
                  + sum(1 for w in late if w.latest < ready and w.estimate > read_cycle))
         if later >= RING_DEPTH - position:
@@ -805,7 +813,8 @@ class EpochState:
             ring = self.by_wire.get(wire, [])
             # Writes estimated past their bound are counted one by one
             self.times_cache[wire] = (sorted(w.estimate for w in ring), sorted(w.latest for w in ring),
-                                      [w for w in ring if w.estimate > w.latest])
+                                      [w for w in ring if w.estimate > w.latest],
+                                      [w.record.close for w in ring])
         return self.times_cache[wire]
 
 
@@ -973,13 +982,13 @@ class ReadoutSim:
                 return current, busy_until
             scan = state.ring_content(ring, event, event.limit - current["count"])
             current["reads"] = deque(scan)
+            current["scan_ring"] = ring
             current["ring_start"] = cycle
             current["position"] = 0
             busy_until = bench + (0 if self.fast else state.read_cost(ring, cycle, len(scan)))
             if current["count"] + sum(kind == "in" for kind, _ in scan) == event.limit:
                 current["ring"] = WIRE_COUNT
                 busy_until += 0 if self.fast else CUT_OVERHEAD
-            current["scan_ring"] = ring
             self.read_entries(current, state, cycle, fifo)
             return current, busy_until
 
@@ -997,9 +1006,9 @@ class ReadoutSim:
     def read_entries(self, current, state, cycle, fifo):
         """Reads of the ring under scan, in order, each once there is room for what it may
         return. Room counts the ro_data register in both runs, so that a stall holds the scan
-        at the same entry in both. A read in the slow run is placed at the latest cycle its
-        bound allows, so that a data-lost age reached between the two runs' reads stops the
-        generator."""
+        at the same entry in both. Data lost is judged up to the ring's first read, which the
+        slow run places at the latest cycle its bound allows, so that an age reached between
+        the two runs' reads stops the generator."""
         event = current["event"]
         reads = current["reads"]
         while reads and len(fifo) + len(current["words"]) < READOUT_HELD:
@@ -1009,7 +1018,7 @@ class ReadoutSim:
             if not self.fast:
                 first = current["ring_start"]
                 when = max(cycle + SLOW_READ, first + state.read_cost(ring, first, position + 1))
-            if when - event.start >= DATA_LOST_AGE:
+            if position == 0 and when - event.start >= DATA_LOST_AGE:
                 current["lost"] = True
                 current["ring"] = WIRE_COUNT
                 reads.clear()

@@ -1,11 +1,11 @@
 // Eight-entry queue of converted accepts waiting for readout.
 // An accept that finds all eight entries taken is lost and reported on
 // lost, unless an entry leaves in the same cycle. An entry becomes ready
-// once tcount has passed its window end by 128 cycles, and in that cycle
-// it keeps every ring's write pointer as the ring's start point, so that
-// the scan never reads what was written after it. Ready and the 2^15 age
-// of the window start are sticky flags, judged in every cycle, so that no
-// wait is long enough to fold them.
+// once tcount has passed its window end by 128 cycles, keeps every ring's
+// write pointer of that cycle as the ring's start point, so that the scan
+// never reads what was written later, and is offered from the next cycle.
+// Ready and the 2^15 age of the window start are sticky flags, judged in
+// every cycle, so that no wait is long enough to fold them.
 module whf_l1a_queue #(
     parameter POINT_BITS = 192
 ) (
@@ -62,6 +62,10 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// Ages are judged one cycle ahead, so that each flag holds in the cycle
+// that it describes and no subtraction reaches a clock gate's enable
+wire [17:0] tcount_next = tcount + 18'd1;
+
 // Entries
 wire [WIDTH-1:0]            push_entry = {push_limit, push_time, push_mark, push_start, push_end, push_number};
 wire [DEPTH*WIDTH-1:0]      entries;
@@ -80,6 +84,7 @@ generate
         reg                   valid;
         reg                   ready_flag;
         reg                   aged_flag;
+        reg                   pointed;
 
         whf_clock_gate u_gate (
             .clk(clk),
@@ -93,40 +98,45 @@ generate
         end
 
         // Window end passed by 128 cycles, and window start 2^15 old
-        wire [17:0] past_end = tcount - stored[30:13];
-        wire [17:0] start_age = tcount - stored[48:31];
+        wire [17:0] past_end = tcount_next - stored[30:13];
+        wire [17:0] start_age = tcount_next - stored[48:31];
         wire        end_passed = ~past_end[17] & (past_end[16:0] >= 17'd128);
-        wire        becomes_ready = valid & ~ready_flag & end_passed;
+        wire        take_point = ready_flag & ~pointed;
 
         always @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 valid <= 1'b0;
                 ready_flag <= 1'b0;
                 aged_flag <= 1'b0;
+                pointed <= 1'b0;
             end else if (write_here) begin
                 valid <= 1'b1;
                 ready_flag <= 1'b0;
                 aged_flag <= 1'b0;
+                pointed <= 1'b0;
             end else begin
                 if (pop_here) begin
                     valid <= 1'b0;
                 end
-                if (becomes_ready) begin
+                if (valid & end_passed) begin
                     ready_flag <= 1'b1;
                 end
                 if (valid & (start_age[17:15] != 3'd0)) begin
                     aged_flag <= 1'b1;
                 end
+                if (take_point) begin
+                    pointed <= 1'b1;
+                end
             end
         end
 
-        // Start points, taken as the entry becomes ready
+        // Start points, the pointers of the cycle in which the entry became ready
         wire                  point_gclk;
         reg  [POINT_BITS-1:0] point;
 
         whf_clock_gate u_point_gate (
             .clk(clk),
-            .enable(becomes_ready),
+            .enable(take_point),
             .scan_en(scan_en),
             .gclk(point_gclk)
         );
@@ -137,7 +147,7 @@ generate
 
         assign entries[e*WIDTH +: WIDTH] = stored;
         assign points[e*POINT_BITS +: POINT_BITS] = point;
-        assign ready[e] = valid & ready_flag;
+        assign ready[e] = valid & pointed;
         assign aged[e] = aged_flag;
     end
 endgenerate

@@ -105,19 +105,21 @@ always @(posedge event_gclk) begin
     event_points <= head_points;
 end
 
-// Data lost check on the window start. The age is judged in every cycle
-// and kept, so that a scan held up by ro_ready cannot fold it.
-wire [17:0] start_age = tcount - event_start;
-reg         event_aged;
-wire        start_too_old = event_aged | (start_age[17:15] != 3'd0);
+// Data lost check on the window start. The age is judged in every cycle,
+// one cycle ahead, and kept, so that a scan held up by ro_ready cannot fold
+// it and the read requests see a register.
+wire [17:0] tcount_next = tcount + 18'd1;
+wire [17:0] head_age = tcount_next - head_start;
+wire [17:0] start_age = tcount_next - event_start;
+reg         start_too_old;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        event_aged <= 1'b0;
+        start_too_old <= 1'b0;
     end else if (pop) begin
-        event_aged <= head_aged;
-    end else if (start_too_old) begin
-        event_aged <= 1'b1;
+        start_too_old <= head_aged | (head_age[17:15] != 3'd0);
+    end else if (start_age[17:15] != 3'd0) begin
+        start_too_old <= 1'b1;
     end
 end
 

@@ -772,7 +772,8 @@ def config():
 
 
 def readout():
-    case = Case("readout", "readout flow control, lost accepts, event numbers and data lost")
+    case = Case("readout", "readout flow control, lost accepts, event numbers, data lost and the "
+                "catch-up after a stall")
     case.note("readout width 64: every event of the first part holds 32 records of the even wires")
     case.note("three back-to-back events with ro_ready toggling in every cycle")
     case.note("ro_ready low while ten accepts arrive: the first event stalls in its records, eight "
@@ -780,12 +781,18 @@ def readout():
               "the next accept is event 13")
     case.note("an event-counter reset in the same cycle as an accept numbers that event 0")
     case.note("offset 300 and width 256, twenty hits on wire 0 and two on wire 2 in the window, "
-              "and ro_ready low for 33,000 cycles: the stalled event sends the 16 records of wire 0 "
-              "that fit in the readout FIFO and the ro_data register, ends with data lost at the "
-              "next entry, and the accept that waited behind it is a header and a data-lost "
-              "trailer")
+              "and ro_ready low for 33,000 cycles: the stalled event finishes wire 0 and ends "
+              "with data lost, and the accept that waited behind it is a header and a "
+              "data-lost trailer")
     case.note("offset and width 1024: 66 hits on wire 16, so its ring is full and every entry is "
               "in the window, read back while wire 24 is written every 12 cycles")
+    case.note("offset and width 100 from cycle 44,000 on. Every wire gets a clean hit every 128 "
+              "cycles, wire w at phase 37 w mod 128, which makes 0.25 hits a cycle and keeps "
+              "neighbor hits far apart, and an accept every 600 cycles, whose T reads as its own "
+              "cycle, reads the 100 cycles before it")
+    case.note("ro_ready low from cycle 50,000 to 51,500 under that load. The events queued behind "
+              "the stall cost no more than the others, so the queue drains, no accept is lost up "
+              "to cycle 74,000, and every event sends the hits of its window")
     case.write(20, 0x052, 64)
     for wire in EVEN:
         case.pulse(wire, 200, NARROW)
@@ -832,37 +839,79 @@ def readout():
     for index in range(30):
         case.pulse(24, deep + 1150 + 12 * index, NARROW)
     case.accept(deep + 1130, deep + 1124)
+
+    # Steady load and a stall, after which the readout must catch up
+    load = 44000
+    end = load + 30000
+    case.write(load + 10, 0x051, 100)
+    case.write(load + 12, 0x052, 100)
+    for wire in range(WIRE_COUNT):
+        for cycle in range(load + 200 + 37 * wire % 128, end - 300, 128):
+            case.pulse(wire, cycle)
+    for cycle in range(load + 600, end, 600):
+        case.accept(cycle, cycle)
+    case.ready(load + 6000, load + 7500, "low")
     return case
 
 
 def reset():
-    case = Case("reset", "resets in mid-traffic and an access in the first cycle after each")
-    case.note("epoch 1: a normal event, then an event stalled by ro_ready of which exactly five "
-              "words are taken, a queued accept, and pulses in flight when rst_n falls for 16 cycles")
-    case.note("epoch 2, cycle 0: a pulse crossing, an accept with T = 0 and the data word of a "
+    case = Case("reset", "resets in func and test mode, in mid-traffic, and an access in the first "
+                "cycle after each", test_mode=1)
+    case.note("epoch 1: test_mode high from the start and through the first reset, so rst_n acts "
+              "on every register directly and cycle 0 is the cycle in which rst_n rises, two "
+              "cycles earlier than in func")
+    case.note("epochs 1 to 3: readout offset and width 128, written in cycles 20 and 22. Wire w "
+              "fires in cycle 100 + 3 w, so every wire but 0 makes a segment with a left match 3 "
+              "cycles back, and one accept reads all 32 records back: in test mode their times "
+              "and the segment times count from the earlier cycle 0")
+    case.note("epoch 2 repeats the pattern in func after a reset with test_mode low, and epoch 3 "
+              "in test mode again after a reset with test_mode high. The samples stay on the "
+              "baseline from well before each release to well after it")
+    case.note("test_mode falls with the reset of 16 cycles that starts epoch 4, and every later "
+              "epoch runs in func. Epoch 4: a normal event read with the reset values of offset "
+              "and width, then an event stalled by ro_ready of which exactly five words are "
+              "taken, a queued accept, and pulses in flight when rst_n falls for 16 cycles")
+    case.note("epoch 5, cycle 0: a pulse crossing, an accept with T = 0 and the data word of a "
               "packet whose address came in cycle -1, so the word is an orphan and the first "
               "trailer flags it; the cycle-0 hit is read back and makes a segment with wire 10")
-    case.note("epoch 2 ends in the same way with a reset of 40 cycles")
-    case.note("epoch 3, cycle 0: a pulse crossing, an accept and a packet that sets the segment "
+    case.note("epoch 5 ends in the same way with a reset of 40 cycles")
+    case.note("epoch 6, cycle 0: a pulse crossing, an accept and a packet that sets the segment "
               "window to 8, seen in a segment 7 cycles apart")
-    case.note("epoch 3 then moves every register away from its reset value (window 12, rise "
+    case.note("epoch 6 then moves every register away from its reset value (window 12, rise "
               "minimum 20, offset 100, width 200, k = 2, thresholds 60, wire 31 disabled), "
               "makes two bunch-counter resets, holds ro_ready low, queues eight accepts, sends an "
               "orphan data word, and lets all 32 wires fire together (every fourth with four "
               "pile-up records) so that record FIFOs, input buffers and the segment FIFO are "
               "loaded when rst_n falls 32 cycles later")
-    case.note("epoch 4: an accept with offset and width 4095 reads no record and a clean trailer "
+    case.note("epoch 7: an accept with offset and width 4095 reads no record and a clean trailer "
               "numbered 0; pulses of 50 above a baseline step of 10 on every wire (found only "
               "with threshold 40, charge set by k = 4), rises of 8 (split only with rise "
               "minimum 8) and neighbor hits 8 cycles apart (no segment with window 4); an accept "
-              "with offset and width 2048 covers the times of epoch 3 and reads only the new "
+              "with offset and width 2048 covers the times of epoch 6 and reads only the new "
               "records")
-    case.note("epoch 5 starts in the middle of a ramp of 15 counts per cycle on the even wires, "
+    case.note("epoch 8 starts in the middle of a ramp of 15 counts per cycle on the even wires, "
               "which opened a hit before the reset and stays above threshold through it: it "
               "peaks and rises again by 30 after cycle 0 and gives no record, because the reset "
               "closed the hit and cleared what it had seen. On the odd wires a pulse starts in "
               "cycle -1 and gives no record either, and a pulse on wire 3 in cycle 60 is read "
               "back")
+
+    # Test mode, func and test mode again, with quiet samples around every release
+    def pattern():
+        case.write(20, 0x051, 128)
+        case.write(22, 0x052, 128)
+        for wire in range(WIRE_COUNT):
+            case.pulse(wire, 100 + 3 * wire)
+        read_back(case, 96, 196, 128)
+
+    pattern()
+    case.reset(1200, RESET_CYCLES, test_mode=0)
+    pattern()
+    case.reset(1200, RESET_CYCLES, test_mode=1)
+    pattern()
+    case.reset(1200, RESET_CYCLES, test_mode=0)
+
+    # Resets in mid-traffic
     case.pulse(2, 200)
     case.pulse(3, 204)
     case.accept(400, 192 + 64)
@@ -1006,35 +1055,6 @@ def conflict():
     return case
 
 
-def testmode():
-    case = Case("testmode", "test_mode held high through a reset, without scan shifting",
-                test_mode=1)
-    case.note("test_mode high from the start and through the first reset, so rst_n acts on every "
-              "register directly and cycle 0 is the cycle in which rst_n rises, two cycles "
-              "earlier than in func")
-    case.note("readout offset and width 128, written in cycles 20 and 22")
-    case.note("wire w fires in cycle 100 + 3 w, so every wire but 0 makes a segment with a left "
-              "match 3 cycles back, and one accept reads all 32 records back: their times and "
-              "the segment times count from the earlier cycle 0")
-    case.note("a reset with test_mode low repeats the pattern in func, and a third reset with "
-              "test_mode high again repeats it in test mode")
-    case.note("the samples stay on the baseline from well before each release to well after it")
-
-    def epoch():
-        case.write(20, 0x051, 128)
-        case.write(22, 0x052, 128)
-        for wire in range(WIRE_COUNT):
-            case.pulse(wire, 100 + 3 * wire)
-        read_back(case, 96, 196, 128)
-
-    epoch()
-    case.reset(1200, RESET_CYCLES, test_mode=0)
-    epoch()
-    case.reset(1200, RESET_CYCLES, test_mode=1)
-    epoch()
-    return case
-
-
 def limit():
     case = Case("limit", "the record limit: where events are cut, when the limit is taken, a "
                 "burst with and without a limit, and reset")
@@ -1131,123 +1151,88 @@ def limit():
     return case
 
 
-def stall():
-    case = Case("stall", "events that wait more than 2^17 cycles behind ro_ready low")
-    case.note("readout offset 200 and width 150. A clean hit on every wire, 2 cycles apart, and "
-              "eight accepts 3 cycles apart, whose windows hold the hits of wires 0 to 13 for the "
-              "first and of wires 0 to 24 for the last")
-    case.note("ro_ready falls 12 cycles after the first accept and stays low for 135,890 cycles. "
-              "The first event (14 records) fits in the readout FIFO and the ro_data register "
-              "with its trailer, and the header of the second one fills them, so every run of "
-              "the model holds the scan at the same point")
-    case.note("once ro_ready rises, the second event ends with data lost before its first entry "
-              "read, and the six behind it, which waited more than 2^17 cycles past their "
-              "window ends, follow at once as a header and a data-lost trailer each")
-    case.note("a hit on every wire and an accept after the stall are read normally")
-    case.write(10, 0x051, 200)
-    case.write(12, 0x052, 150)
-    first = 1000
-    for wire in range(WIRE_COUNT):
-        case.pulse(wire, first - 78 + 2 * wire)
-    for index in range(8):
-        case.accept(first + 3 * index, first + 3 * index)
-    rise = first + 12 + 135890
-    case.ready(first + 12, rise, "low")
+def aging():
+    case = Case("aging", "events and marks that age past 2^17 and 2^18 cycles while ro_ready is low")
+    mark = 64
+    alias = 1 << 18
+    case.note("a single bunch-counter reset makes cycle 64 the current mark for the whole case, "
+              "and the previous mark stays 0")
+    case.note("readout offset and width 512. An event with 14 records fills the readout FIFO and "
+              "the ro_data register with its header, records and trailer, together with the "
+              "header of the next event, and ro_ready stays low from cycle 750 to cycle 263,544. "
+              "Every run of the model so holds the scan at the same point")
+    case.note("that next event's window [1000, 1512) holds two hits on every odd wire and three "
+              "on every even wire, and every wire w gets a new hit in cycle 1000 + 2^18 + 5 + 6 w, "
+              "whose 18-bit time lies in the window. The event ends with data lost at its "
+              "first read, which waits for room until ro_ready rises, and sends no record. The "
+              "new hits came after the event became ready, so they are never read for it")
+    case.note("offset 200 and width 150 for six accepts in cycles 100,400 to 100,415, each with "
+              "most of a row of hits on every wire. They wait behind the stalled event, between "
+              "2^17 and 2^18 cycles past their window ends, and follow it at once as a header "
+              "and a data-lost trailer each")
+    case.note("hits on wires 23 and 24 in cycles 133,146 and 133,147, 2^17 + 2,011 cycles after "
+              "the mark, give one segment, from either wire depending on the write order, whose "
+              "time is taken against the mark (2010 or 2011)")
+    case.note("offset 100 and width 200 for an accept in cycle a = 64 + 2^18 + 100 with "
+              "T = 3000, which reads as cycle a - 1196 against the current mark. Every wire has a "
+              "hit in its window [a - 1296, a - 1096), neighbors 6 cycles apart, and the records "
+              "carry their times against mark 64 (wire 0 is 2905). A neighbor pair on wires 2 "
+              "and 3 before the window, 2^18 - 1,396 cycles after the mark, gives a segment with "
+              "time 2700")
+    case.note("an accept after the stall reads the new hits with their times against mark 64")
 
-    for wire in range(WIRE_COUNT):
-        case.pulse(wire, rise + 300 + 4 * wire)
-    case.accept(rise + 600, rise + 480)
-    return case
+    def accept(cycle, time):
+        case.accept(cycle, time - mark)
 
-
-def wrap():
-    case = Case("wrap", "an event whose scan is held until 2^18 cycles after its window start")
-    case.note("readout offset and width 512. An event with 14 records fills the readout FIFO "
-              "and the ro_data register with its header, records and trailer, together with the "
-              "header of the next event, while ro_ready is low")
-    case.note("the next event's window [1000, 1512) holds two hits on every odd wire and three on "
-              "every even wire. ro_ready stays low until 2^18 + 400 cycles after its window start, "
-              "and every wire w gets a new hit 2^18 + 5 + 6 w cycles after it, whose 18-bit time "
-              "lies in the window")
-    case.note("the event ends with data lost before its first entry read and sends no record. The "
-              "new hits were written after the event became ready, so they are never read for it")
-    case.note("an accept after the stall reads the new hits with their own times")
+    case.command(mark, BCR)
     case.write(10, 0x051, 512)
     case.write(12, 0x052, 512)
+
+    # The filler event, then the event held for 2^18 cycles
     for wire in range(14):
         case.pulse(wire, 400 + 6 * wire)
-    case.accept(700, 700)
-
+    accept(700, 700)
     start = 1000
     for wire in range(WIRE_COUNT):
         for index in range(3 if wire % 2 == 0 else 2):
             case.pulse(wire, start + 10 + 6 * wire + 150 * index)
-    case.accept(start + 512, start + 512)
-    alias = start + (1 << 18)
-    case.ready(750, alias + 400, "low")
+    accept(start + 512, start + 512)
+    rise = start + alias + 400
+    case.ready(750, rise, "low")
+
+    # Events that wait between 2^17 and 2^18 cycles
+    case.write(99000, 0x051, 200)
+    case.write(99002, 0x052, 150)
     for wire in range(WIRE_COUNT):
-        case.pulse(wire, alias + 5 + 6 * wire)
-    case.accept(alias + 700, alias + 500)
-    return case
+        case.pulse(wire, 100205 + 5 * wire)
+    for index in range(6):
+        accept(100400 + 3 * index, 100400 + 3 * index)
 
-
-def recover():
-    case = Case("recover", "the readout catches up after a stall under steady load")
-    case.note("readout offset and width 100. Every wire gets a clean hit every 128 cycles, wire w "
-              "at phase 37 w mod 128, which makes 0.25 hits a cycle and keeps neighbor hits far "
-              "apart")
-    case.note("an accept every 600 cycles whose T reads as its own cycle, so that its window is "
-              "the 100 cycles before it")
-    case.note("ro_ready low from cycle 6,000 to 7,500. The events queued behind the stall cost no "
-              "more than the others, so the queue drains, no accept is lost, and every event "
-              "sends the hits of its window")
-    end = 46000
-    case.write(10, 0x051, 100)
-    case.write(12, 0x052, 100)
-    for wire in range(WIRE_COUNT):
-        for cycle in range(200 + 37 * wire % 128, end - 300, 128):
-            case.pulse(wire, cycle)
-    for cycle in range(600, end, 600):
-        case.accept(cycle, cycle)
-    case.ready(6000, 7500, "low")
-    return case
-
-
-def marks():
-    case = Case("marks", "a current mark 2^17 and 2^18 cycles old in segment, record and accept times")
-    mark = 64
-    case.note("a single bunch-counter reset makes cycle 64 the current mark, and the previous mark "
-              "stays 0")
-    case.note("hits on wires 23 and 24 in cycles 133,146 and 133,147, 2^17 + 2,011 cycles after "
-              "the mark, give one segment, from either wire depending on the write order, whose "
-              "time is taken against the mark (2010 or 2011). An accept in cycle 133,387 reads a "
-              "later hit of wire 24 with time 2160")
-    case.note("offset 100 and width 200, and an accept in cycle a = 64 + 2^18 + 100 with T = 3000, "
-              "which reads as cycle a - 1196 against the current mark. Every wire has a hit in "
-              "the window [a - 1296, a - 1096), neighbors 6 cycles apart, and the records carry "
-              "their times against mark 64 (wire 0 is 2905)")
-    case.note("a neighbor pair on wires 2 and 3 before that window, 2^18 - 1,396 cycles after the "
-              "mark, gives a segment whose time is taken against the mark too (2700)")
-    case.command(mark, BCR)
-
+    # A segment 2^17 cycles after the mark
     case.pulse(23, 133146)
     case.pulse(24, 133147)
-    case.pulse(24, 133296)
-    case.accept(133387, (133350 - mark) & 0xFFF)
 
-    case.write(140000, 0x051, 100)
-    case.write(140002, 0x052, 200)
-    accept = mark + (1 << 18) + 100
-    case.pulse(2, accept - 1500)
-    case.pulse(3, accept - 1496)
+    # An accept 2^18 cycles after the mark
+    case.write(250000, 0x051, 100)
+    case.write(250002, 0x052, 200)
+    late = mark + alias + 100
+    case.pulse(2, late - 1500)
+    case.pulse(3, late - 1496)
     for wire in range(WIRE_COUNT):
-        case.pulse(wire, accept - 1291 + 6 * wire)
-    case.accept(accept, 3000)
+        case.pulse(wire, late - 1291 + 6 * wire)
+    case.accept(late, 3000)
+
+    # New hits whose 18-bit times alias into the held window, read by their own accept
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, start + alias + 5 + 6 * wire)
+    case.write(263000, 0x051, 512)
+    case.write(263002, 0x052, 512)
+    accept(rise + 500, start + alias + 500)
     return case
 
 
 CASES = [nocontention, workload, pileup, pedestal, times, quiet, config, readout, reset, conflict,
-         testmode, limit, stall, wrap, recover, marks]
+         limit, aging]
 
 
 def main():
