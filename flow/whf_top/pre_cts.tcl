@@ -24,7 +24,8 @@ puts "pre_cts.tcl: [llength $::macro_clock_pins] macro clock pins taken off the 
 # deep (250 registers across the segment builder), and the gate has to be
 # clocked that much ahead of the registers that drive its enable. Each gate
 # keeps at most 24 registers, the nearest ones; clones with the same inputs
-# take the rest, and every gate stands at the centre of its registers.
+# take the rest, and every gate stands at the centre of its registers unless
+# that is more than 300 um from the cell that drives its enable.
 proc register_groups {pins} {
     if {[llength $pins] <= 24} {
         return [list $pins]
@@ -39,7 +40,34 @@ proc register_groups {pins} {
         [register_groups [lrange $sorted $half end]]]
 }
 
+# The cell that drives a gate's enable, behind any buffers that repair
+# placed on the way, and those buffers (empty for a port)
+proc enable_source {gate} {
+    set net [[$gate findITerm GATE] getNet]
+    set buffers {}
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {![regexp {__buf_[0-9]+$} [[$driver getMaster] getName]]} {
+            return [list {*}[$driver getLocation] $buffers]
+        }
+        lappend buffers [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
 set block [ord::get_db_block]
+set gate_reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set unbuffer {}
+set pulled 0
 set clones 0
 set split 0
 foreach gate [$block getInsts] {
@@ -79,9 +107,32 @@ foreach gate [$block getInsts] {
         set ys [lmap pin $group {lindex $pin 2}]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$cell getMaster] getWidth] / 2}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+        # A gate far from the cell that drives its enable moves towards it,
+        # so that the tree below the gate, not the enable, spans the distance.
+        # The enable's buffers go, and repair places new ones.
+        set source [enable_source $cell]
+        if {$source ne ""} {
+            lassign $source source_x source_y buffers
+            set distance [expr {hypot($x - $source_x, $y - $source_y)}]
+            if {$distance > $gate_reach} {
+                set scale [expr {$gate_reach / $distance}]
+                set x [expr {round($source_x + ($x - $source_x) * $scale)}]
+                set y [expr {round($source_y + ($y - $source_y) * $scale)}]
+                lappend unbuffer {*}$buffers
+                incr pulled
+            }
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }
 }
+set unbuffer [lsort -unique $unbuffer]
+puts "pre_cts.tcl: $split clock gates split, $clones clones added, $pulled gates moved towards their enable, [llength $unbuffer] enable buffers removed"
+if {[llength $unbuffer] > 0} {
+    remove_buffers {*}$unbuffer
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    detailed_placement
+}
 global_connect
-puts "pre_cts.tcl: $split clock gates split, $clones clones added"
