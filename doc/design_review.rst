@@ -12,10 +12,11 @@ first routed top, rows L1 to L8 from a review of the record limit of
 release 1.1 (interface specification, section Record limit; plan, section
 Record limit), and rows A1 to A8 from a review of the readout's start
 points and the flags that replace folded ages (plan, sections Readout
-start points and Ages and marks). A bench run named below is one of the eleven runs of the
-bench, which passed on the RTL and on the final netlists in the sign-off
-run T8 (its bench and gate-level checks); runs P1 to T8 are those of the
-run records (Runs).
+start points and Ages and marks). A bench run named below is one of the
+twelve runs of the bench. Rows up to L8 name the runs as they stood in the
+sign-off run T8 (its bench and gate-level checks); rows A1 to A8 name
+release 1.1's runs, which passed on the RTL and, in the sign-off run N2,
+on its final netlists. Runs P1 to N2 are those of the run records (Runs).
 
 .. list-table::
    :header-rows: 1
@@ -230,4 +231,4 @@ run records (Runs).
      - The points cost about 1,730 flops and a 192-bit head multiplexer.
      - low
      - Each entry's points sit behind their own clock gate, which opens once per accept. The top's cell count after synthesis stays within the size check's bar.
-     - Run records: the synthesis of the new layout.
+     - Run records: synthesis and placement of release 1.1's top (N1, N2).

@@ -466,7 +466,9 @@ readout engine (4,400 cells, 1,700 of them flops). The count is above the
 26,000 that the limits give as a ceiling for the estimate, and within the
 size check's bar of 1.5 times that figure. As placed, the two levels hold
 about 95,300 cells (4 x 14,651 plus 36,744) and 8 SRAMs, against the 77,000
-of the estimate.
+of the estimate. Release 1.1's record limit and readout start points
+bring the top's own logic to 36,614 cells, still within the bar, at 47.0%
+of release 1.0's core.
 
 RTL freeze
 ----------

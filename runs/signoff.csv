@@ -1,5 +1,9 @@
 name,figure,value
 whf_hitfind,bench_cycles,4290
+whf_hitfind,bench_limit_accepts_lost,0
+whf_hitfind,bench_limit_cut_events,42
+whf_hitfind,bench_limit_event_words,22
+whf_hitfind,bench_nolimit_accepts_lost,7
 whf_hitfind,bench_samples_per_cycle,32
 whf_hitfind,bench_segment_latency,23
 whf_hitfind,cell_area_um2,146554
