@@ -129,7 +129,10 @@ foreach gate [$block getInsts] {
 }
 set unbuffer [lsort -unique $unbuffer]
 puts "pre_cts.tcl: $split clock gates split, $clones clones added, $pulled gates moved towards their enable, [llength $unbuffer] enable buffers removed"
+# The stage applies the platform's excluded cells only after this hook, and
+# repair must not take them (probec_p_8 has a supply pin that joins no grid)
 if {[llength $unbuffer] > 0} {
+    set_dont_use $::env(DONT_USE_CELLS)
     remove_buffers {*}$unbuffer
     estimate_parasitics -placement
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
