@@ -895,6 +895,14 @@ def reset():
               "closed the hit and cleared what it had seen. On the odd wires a pulse starts in "
               "cycle -1 and gives no record either, and a pulse on wire 3 in cycle 60 is read "
               "back")
+    case.note("epoch 8 then sets the segment window to 0 and lets every wire send four pile-up "
+              "records from cycle 500, the odd wires one cycle after the even ones. Every "
+              "partition sends the same bank sequence, so the input buffers are loaded when "
+              "rst_n falls in cycle 525")
+    case.note("epoch 9: wire w fires in cycle 600 + 3 w, and an accept with offset and width "
+              "1000 reads exactly these 32 records back from a window that also covers the times "
+              "of the burst. A record left behind in an input buffer would reach its ring after "
+              "the reset and show up in the event or in place of a new record")
 
     # Test mode, func and test mode again, with quiet samples around every release
     def pattern():
@@ -993,6 +1001,19 @@ def reset():
     case.write(10, 0x051, 200)
     case.write(12, 0x052, 200)
     case.accept(300, 150)
+
+    # Input buffers loaded when rst_n falls
+    case.write(400, 0x050, 0)
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, 500 + wire % 2, TRAIN_4)
+    case.reset(525, 16)
+
+    # After it: only the new records, in a window that also covers the burst
+    case.write(10, 0x051, 1000)
+    case.write(12, 0x052, 1000)
+    for wire in range(WIRE_COUNT):
+        case.pulse(wire, 600 + 3 * wire)
+    case.accept(1000, 1000)
     return case
 
 
