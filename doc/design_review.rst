@@ -165,8 +165,8 @@ on its final netlists. Runs P1 to N2 are those of the run records (Runs).
    * - L3
      - The limit bounds the words of an event but not its reads: rings full of hits newer than the window still cost one read per entry, so events after a long stall stay slow and are never cut.
      - medium
-     - None in release 1.1. The specification asks for a bound on records. The plan says that the reads are not bounded and what a bound on them would need.
-     - None.
+     - The readout's start points (row A7): an event reads no entry written after it became ready, so its reads no longer grow with its wait. The limit still bounds words, not reads.
+     - Bench run ``readout`` (its last part, see row A7).
    * - L4
      - Which trailer reports an accept lost near the end of a cut event is not tied to a cycle.
      - medium

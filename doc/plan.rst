@@ -409,13 +409,15 @@ flops an entry and 192 more in the scan for the event being read, about
 1,730 flops in all, each entry's behind its own clock gate, which opens
 once per accept.
 
-An event now costs a cycle for each ring start, a read for each entry
+An event now costs a cycle for each empty ring, a read for each entry
 written between its window end and its ready point and for each entry in
-its window, and about 2.5 + min(n, 7) cycles for a ring whose first n
-entries below the window are read while the read that ends the ring is in
-flight. Events over 32 rings of 1, 2 ... 8 entries older than the window
-take 110, 141, 172, 203, 234, 265, 294 and 294 cycles, against 37 for 32
-empty rings. None of it depends on how long the event waited. A ring that
+its window, and about 2.2 + min(n, 7) cycles for a ring with n entries
+below the window, since the scan keeps issuing reads down the ring until
+the result that ends it has come back. From header to trailer at
+``ro_data``, with ``ro_ready`` high, events over 32 rings of 1, 2 ... 8
+entries older than the window took 102, 134, 166, 198, 230, 262, 294 and
+294 cycles, against 33 for 32 empty rings (a simulation of release 1.1's
+RTL outside the bench). None of it depends on how long the event waited. A ring that
 receives 64 or more writes between the ready point and its scan has come
 round (at 0.25 hits a cycle that takes a wait of some 8,000 cycles). Its
 depth then counts from the pointer modulo 64, so the scan may read up to
