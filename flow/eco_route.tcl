@@ -13,23 +13,50 @@ proc eco_snapshot {block} {
 # Legalizes the cells that differ from the snapshot, with every other cell
 # locked where it stands; returns the changed cells
 proc eco_legalize {block before} {
-    set changed {}
+    # An antenna diode that the router placed against a tie cell breaks the
+    # tie cell's padding, so it may move as well (its net is routed again)
+    set diode_ends [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        if {$master eq "sky130_fd_sc_hd__diode_2"} {
+            dict set diode_ends "[$box yMin] left [$box xMin]" [$inst getName]
+            dict set diode_ends "[$box yMin] right [$box xMax]" [$inst getName]
+        } elseif {$master eq "sky130_fd_sc_hd__conb_1"} {
+            lappend ties $box
+        }
+    }
+    set crowded [dict create]
+    foreach box $ties {
+        foreach key [list "[$box yMin] left [$box xMax]" "[$box yMin] right [$box xMin]"] {
+            if {[dict exists $diode_ends $key]} {
+                dict set crowded [dict get $diode_ends $key] 1
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $crowded $name]
+                && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
     source $::env(FLOW_DIR)/padding.tcl
     detailed_placement
+    set changed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        }
     }
+    puts "eco_legalize: [llength $changed] cells changed or moved, [dict size $crowded] diodes beside tie cells free to move"
     check_placement -verbose
     return $changed
 }
