@@ -155,9 +155,22 @@ eco-top: final-top
 do-eco-top:
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_BASE=$(PROJECT)/$(TOP_RESULTS)
+	$(call eco_pass,eco,eco.tcl,5_4_eco,ECO_BASE=$(PROJECT)/$(TOP_RESULTS))
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# One timing ECO step (variant, script, log stem, settings). A pin that the
+# router finds without an access point stops it; the step then runs again
+# with that pin's net routed from the start, at most twice.
+define eco_pass
+	rm -f $(TOP)/eco_route_pins_$(1).txt
+	for pass in 1 2 3; do \
+	    rm -f $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt; \
+	    $(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/$(2) RUN_LOG_NAME_STEM=$(3) $(4) \
+	        ECO_ROUTE_PINS=$(PROJECT)/$(TOP)/eco_route_pins_$(1).txt && break; \
+	    test $$pass -lt 3 && test -s $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt || exit 1; \
+	    cat $(TOP)/orfs/results/sky130hd/whf_top/$(1)/unreachable_pins.txt >> $(TOP)/eco_route_pins_$(1).txt; \
+	done
+endef
 
 # The top's clock leaves and second timing ECO, on parasitics extracted as
 # sign-off extracts them (flow/extract.tcl, one corner a session, side by
@@ -194,11 +207,9 @@ do-eco2-top:
 	    LEAF_LIMIT=$(ECO_CLOCK_SLEW) LEAF_OUT=$(TOP_RC)/leaves.txt \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/clock_leaves.tcl > $(TOP_RC)/leaves.log 2>&1
 	grep "^clock leaves:" $(TOP_RC)/leaves.log
-	$(TOP_ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(PROJECT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock \
-	    ECO_BASE=$(PROJECT)/$(TOP_ECO) ECO_LEAVES=$(PROJECT)/$(TOP_RC)/leaves.txt
+	$(call eco_pass,eco_clock,eco_clock.tcl,5_5_eco_clock,ECO_BASE=$(PROJECT)/$(TOP_ECO) ECO_LEAVES=$(PROJECT)/$(TOP_RC)/leaves.txt)
 	$(call extract_corners,$(TOP_CLOCK)/6_1_fill.odb,$(TOP_RC)/timing,max:ss min:ff)
-	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 \
-	    ECO_BASE=$(PROJECT)/$(TOP_CLOCK) ECO_RC=$(PROJECT)/$(TOP_RC)/timing
+	$(call eco_pass,eco2,eco2.tcl,5_6_eco2,ECO_BASE=$(PROJECT)/$(TOP_CLOCK) ECO_RC=$(PROJECT)/$(TOP_RC)/timing)
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off

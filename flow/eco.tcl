@@ -74,7 +74,7 @@ repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
 # Only the changed cells move; their nets are routed again
 set changed [eco_legalize $block $before]
-eco_route $block $changed {} $base/6_final.sdc
+eco_route $block $changed [eco_pin_nets $block] $base/6_final.sdc
 
 # Slack from global-route estimates for the changed nets; the final report
 # extracts again

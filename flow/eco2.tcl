@@ -38,4 +38,4 @@ report_worst_slack -min
 
 # Only the changed cells move; their nets are routed again
 set changed [eco_legalize $block $before]
-eco_route $block $changed {} $base/6_1_fill.sdc
+eco_route $block $changed [eco_pin_nets $block] $base/6_1_fill.sdc

@@ -106,4 +106,4 @@ global_connect
 puts "eco_clock: $twins clock leaves twinned, $moved leaf drivers moved"
 
 set changed [eco_legalize $block $before]
-eco_route $block $changed $clock_nets $base/6_1_fill.sdc
+eco_route $block $changed [concat $clock_nets [eco_pin_nets $block]] $base/6_1_fill.sdc

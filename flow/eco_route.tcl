@@ -61,6 +61,43 @@ proc eco_legalize {block before} {
     return $changed
 }
 
+# The router can find a pin of an untouched net without an access point
+# once the new wires are in (DRT-1231). The pins go to unreachable_pins.txt,
+# and the Makefile runs the step again with their nets routed afresh.
+proc eco_unreachable {message} {
+    if {[string match *DRT-1231* $message]} {
+        set handle [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
+        set text [read $handle]
+        close $handle
+        set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+        set handle [open $::env(RESULTS_DIR)/unreachable_pins.txt w]
+        puts $handle [join $pins \n]
+        close $handle
+        puts "eco: [llength $pins] pins without an access point: $pins"
+    }
+    error $message
+}
+
+# Nets of the pins listed in the file ECO_ROUTE_PINS, if given
+proc eco_pin_nets {block} {
+    set nets {}
+    if {![info exists ::env(ECO_ROUTE_PINS)] || ![file exists $::env(ECO_ROUTE_PINS)]} {
+        return $nets
+    }
+    set handle [open $::env(ECO_ROUTE_PINS)]
+    foreach pin [split [read $handle] \n] {
+        set pin [string trim $pin]
+        if {$pin eq ""} continue
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco_route.tcl: $pin (from $::env(ECO_ROUTE_PINS)) is not a connected pin"
+        }
+        lappend nets [$iterm getNet]
+    }
+    close $handle
+    return $nets
+}
+
 # Pins that still break the antenna rule, from check_antennas' report
 proc eco_antenna_pins {report} {
     set pins [dict create]
@@ -104,7 +141,9 @@ proc eco_route {block changed extra_nets sdc} {
 
     # Rerouted long nets can break the antenna rule again
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
+    if {[catch {detailed_route {*}$route_args} message]} {
+        eco_unreachable $message
+    }
     for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
         detailed_route {*}$route_args
     }
