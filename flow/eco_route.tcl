@@ -88,7 +88,7 @@ proc eco_pin_nets {block} {
     foreach pin [split [read $handle] \n] {
         set pin [string trim $pin]
         if {$pin eq ""} continue
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco_route.tcl: $pin (from $::env(ECO_ROUTE_PINS)) is not a connected pin"
         }
