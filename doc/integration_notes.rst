@@ -6,30 +6,41 @@ sky130hd. It has one clock (``clk``, 80.16 MHz), one asynchronous reset,
 two modes and a met5 supply grid that the chip feeds at the west and east
 edges. These notes give what the chip must provide at each of them. Top
 figures and partition figures come from run T8, the clean sign-off run of
-the run records (Runs), in which both levels gave SIGNOFF PASS; the
-partition's layout in T8 is that of run P4. What stays open is listed in
+the run records (Runs), in which both levels of release 1.0 gave SIGNOFF
+PASS; the partition's layout in T8 is that of run P4, which release 1.1
+keeps. Release 1.1's top is described in section Release 1.1. What stays open is listed in
 Platte-WHF, section What is closed and what is open.
 
 Release 1.1
 -----------
 
 Release 1.1 adds the record limit (Platte-WHF interface specification,
-section Record limit) as an ECO on release 1.0's top, with the same ports,
-pins, outline, partitions, SRAM places and clock tree. Two things change
-at the block's edge. Configuration register 0x053 holds the limit (reset
-value 4095, which cuts no event), and the trailer word carries the cut
-flag in bit 6 and the event number's low 6 bits in [5:0], where release
-1.0 had the low 7 bits in [6:0]. A receiver that checks the trailer's
-event number against the header must compare [5:0]. Everything else in
-these notes holds for both releases unless a figure names release 1.1's
-run. Release 1.1's views are in ``build/handoff/whf_top_limit/``, named
-``whf_top_limit_*``, and hold the module ``whf_top``.
+section Record limit) and repairs the top's readout and time base: an
+event's scan starts each ring where it stood when the event became ready,
+ages that an 18-bit difference would fold are kept as flags, and the
+partitions take ``WIRES`` from the top (interface specification, sections
+Time base and marks and Level-1 accepts and readout). Its top was laid out
+afresh (run N3 of the run records) on release 1.0's outline, pin places,
+partition views, SRAM places and flow, and the partitions are unchanged.
+Three things change at the block's edge. Configuration register 0x053
+holds the limit (reset value 4095, which cuts no event). The trailer word
+carries the cut flag in bit 6 and the event number's low 6 bits in
+[5:0], where release 1.0 had the low 7 bits in [6:0], so a receiver that
+checks the trailer's event number against the header must compare [5:0].
+An event's readout starts one cycle later than in release 1.0, in the
+cycle after ``tcount`` has passed its window end by 128 cycles.
 
-Release 1.1 is not signed off yet. Its layout of run L7 misses setup at
-ss by 0.496 ns on the new limit register, the slew and capacitance limits
-on new nets and the clock slew limit on the queue's leaves (Platte-WHF,
-section What is closed and what is open), so its views are for trial
-integration only.
+The figures in these notes marked T8 are release 1.0's. Release 1.1's
+figures, and the comparison of both releases, are in the Platte-WHF
+README and in the run record of N3.
+
+Release 1.1 is not signed off. N3 has been routed and taken through the
+first of the top's three ECO steps; in the flow's own report it still
+misses setup at ss by 0.32 ns and the slew limit on a clock leaf, and
+sign-off has not been run on it (Platte-WHF, section What is closed and
+what is open). No hand-off view has been built from N3, and views that
+``make handoff`` builds from it before sign-off are for trial integration
+only.
 
 Clock
 -----

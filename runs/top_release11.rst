@@ -1,0 +1,130 @@
+Release 1.1: the repaired top laid out afresh (N1, N2)
+======================================================
+
+Release 1.1 holds the record limit and four repairs of the top's own RTL:
+each queue entry keeps the rings' write pointers of the cycle in which it
+became ready, so that an event's scan no longer reads what was written
+while it waited; the queue and the scan keep ready and the window start's
+2^15 age as flags; the time base flags a mark 2^16 cycles old; and the
+partitions take ``WIRES`` from the top. The start points cost 1,728 flops,
+so the top was laid out again from synthesis, on release 1.0's outline,
+partition views and flow. The partition's layout is P4's, unchanged.
+
+Synthesis
+---------
+
+The top's own logic came to 36,614 cells (release 1.0: 30,427), 47.0% of
+the fixed core at the floorplan against the planned 46%. The size check's
+bar is 39,000. The accept queue alone is about 7,000 placed instances.
+
+N1: the first layout
+--------------------
+
+N1 (flow of commit 79934e0, 8 threads) was stopped in detailed routing.
+After the clock tree its setup slack at ss was -1.279 ns, and after global
+routing -1.569 ns (TNS -69.9 ns, 12 endpoints), with no overflow. The
+failing endpoints were the clock gates of partition 0's input buffer and
+their clones (``gate_clone_146`` to ``gate_clone_152``), a few segment
+builder rows and bank addresses:
+
+::
+
+    Startpoint: u_crossbar/gen_partition[3].u_input_buffer/read_ptr[0]$_DFFE_PN0P_
+    Endpoint: gate_clone_147 (rising clock gating-check end-point clocked by clk)
+      ...  u_crossbar/gen_partition[0].u_input_buffer/_653_/Y (sky130_fd_sc_hd__nor2_4)   14.311
+      ...  wire20085/X ... wire20078/X (eight sky130_fd_sc_hd__buf_6)                      16.523
+                                    16.526   data arrival time
+                                    15.233   data required time
+                                    -1.293   slack (VIOLATED)
+
+The clones' 19 registers each (entries of partition 0's input buffer) were
+placed at x = 1,960 to 2,347 um, next to partition 2, while the buffer's
+control logic stood near partition 0, about 1.5 mm west. The pre-CTS hook
+put every gate at the centre of its registers, so the enable crossed that
+distance through eight repair buffers, 2.1 ns of the path. Release 1.0 had
+the same path class at -0.47 ns before its ECOs.
+
+N2: gates near their enables
+----------------------------
+
+``flow/whf_top/pre_cts.tcl`` now traces each gate's enable back through
+repair buffers to the cell that drives it. A gate whose register centre
+lies more than 300 um from that cell stands 300 um from it, on the line to
+its registers, the buffers of its enable are removed and ``repair_design``
+buffers the net again, so the tree below the gate carries the distance.
+On N1's placement this moved 255 gates and removed 62 buffers.
+
+==========================  ===============  ===============
+figure (ss, flow's repair)  N1               N2
+==========================  ===============  ===============
+setup after the tree        -1.279 ns        -0.306 ns
+setup after global route    -1.569 ns        -0.466 ns
+global-route overflow       0                0
+==========================  ===============  ===============
+
+N2 (flow of commit cc24379, 8 threads) routed in 55 minutes with five
+rounds of antenna repair, but its last round ended with 6 shorts between
+VDD and one signal net on met5, and the final report stopped:
+
+::
+
+    [WARNING PSM-0039] Unconnected instance wire20295/VPWR at location (1496.837um, 1727.505um).
+    [WARNING PSM-0039] Unconnected instance wire20296/VPWR at location (1577.797um, 1738.385um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The hook's ``repair_design`` runs before the clock-tree stage applies the
+platform's excluded cells, and it took ``probec_p_8``, a probe cell whose
+supply and output shapes lie on met5, for two of its buffers (the trap
+that release 1.1's ECO met in L14). The hook now applies the excluded
+cells before its repair (N3, commit e528c2a).
+
+N3: the excluded cells, and the ECO steps
+-----------------------------------------
+
+N3 (flow of commit e528c2a onwards, 8 threads) gave the same tree as N2
+(setup -0.306 ns after it) and, with buffers in place of the probe cells,
+-0.086 ns after global routing (TNS -12.0 ns, 5 endpoints, no overflow),
+with 257 hold buffers. Detailed routing took five rounds of antenna repair
+and ended with 0 violations. The flow's final report on the routed top
+gave setup -0.77 ns at ss (TNS -8.60 ns), on its own extraction, which
+reads the slow corner more pessimistically than global routing did.
+
+Release 1.0's three ECO steps then ran on N3, and met two faults that
+release 1.0's layout had not shown:
+
+- The first timing ECO stopped in ``check_placement`` (DPL-0033, padding):
+  the router's antenna repair, whose placement knows no padding, had put
+  ``ANTENNA_7222`` against the tie cell ``u_bank_0/u_sram/u_macro_2``, and
+  the ECO locks every cell that it does not change. ``eco_legalize`` now
+  leaves such diodes free to move (commit bbb5178).
+- The same step then stopped ten minutes into detailed routing with
+  DRT-1231 on ``u_bank_3/port0_kind_2[0]$_DFF_PN0_/RESET_B``, a pin of a
+  net that the ECO had not touched. Each ECO step now writes such pins to
+  ``unreachable_pins.txt`` and runs again with their nets routed afresh,
+  at most three times (commit b8f8aa5).
+
+The first timing ECO then ran through in its second pass (430 cells
+changed, 851 nets routed again, 0 router violations, no antenna
+violation). The flow's final report on it:
+
+==========================  ===========  ====================
+figure (ss, flow's report)  N3 routed    N3 first timing ECO
+==========================  ===========  ====================
+setup WNS                   -0.77 ns     -0.32 ns
+setup TNS                   -8.60 ns     -0.60 ns
+worst slew slack            n/r          -1.515 ns (clock leaf)
+==========================  ===========  ====================
+
+The clock-leaf check before the second step found 58 leaf nets over
+0.145 ns at tt, the worst 1.512 ns at
+``u_bank_0/return_read_data[16]$_DFF_P_/CLK``. The clock-leaf ECO twinned
+50 leaves and moved 8 leaf drivers; some twins took sinks 500 um and more
+from their leaf driver, which shows that the gates moved towards their
+enables left long gated clock nets behind them. Its routing stopped once on
+DRT-1231 (the same reset pin) and ran again. It and the second timing ECO
+had not finished when the session ended, and ``signoff run`` has not been
+run on N3.
+
+Not run on N3: ``signoff run`` and every own check of ``make signoff``,
+the hand-off views, the layout picture of the final database (the picture
+``whf_top_n3_routed.png`` is the first timing ECO's GDS).
