@@ -15,8 +15,9 @@ points and the flags that replace folded ages (plan, sections Readout
 start points and Ages and marks). A bench run named below is one of the
 twelve runs of the bench. Rows up to L8 name the runs as they stood in the
 sign-off run T8 (its bench and gate-level checks); rows A1 to A8 name
-release 1.1's runs, which passed on the RTL and, in the sign-off run N2,
-on its final netlists. Runs P1 to N2 are those of the run records (Runs).
+release 1.1's runs, which have passed on the RTL (the gate-level check of
+release 1.1's layout has not been run). Runs P1 to N3 are those of the run
+records (Runs).
 
 .. list-table::
    :header-rows: 1
