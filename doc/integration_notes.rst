@@ -35,8 +35,9 @@ figures, and the comparison of both releases, are in the Platte-WHF
 README and in the run record of N3.
 
 Release 1.1 is not signed off. N3 has been routed and taken through the
-first of the top's three ECO steps; in the flow's own report it still
-misses setup at ss by 0.32 ns and the slew limit on a clock leaf, and
+first two of the top's three ECO steps; in the flow's own figures it still
+misses setup at ss (by 0.18 ns before the last step routes its changes)
+and the slew limit on a clock leaf after the first step, and
 sign-off has not been run on it (Platte-WHF, section What is closed and
 what is open). No hand-off view has been built from N3, and views that
 ``make handoff`` builds from it before sign-off are for trial integration

@@ -36,7 +36,7 @@ L17  whf_top 1.1  ECO, sign-off   -0.070    n/r       n/r        0         n/r  
 L18  whf_top 1.1  ECO, sign-off   +0.041    0         +0.009     0         0    682 added, 272 removed
 N1   whf_top 1.1  global route    -1.569    -69.9     n/r        0         n/r  36,614 cells synthesized, stopped
 N2   whf_top 1.1  routed          -0.466    -17.7     n/r        0         6    gates moved; final report stopped
-N3   whf_top 1.1  ECO, timing     -0.32     -0.60     n/r        0         0    first timing ECO; last two unfinished
+N3   whf_top 1.1  ECO, timing     -0.32     -0.60     n/r        0         0    first timing ECO; last one unrouted
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
@@ -72,9 +72,9 @@ the development build at 8 threads: N1 (flow of commit 79934e0) and N2
 (cc24379) give the flow's own slack after global routing, N2's DRC column
 is the router's count; N3 (flows of e528c2a
 to ae99f15) gives the flow's final report after the first of the top's
-three ECO steps; the clock-leaf and second timing ECO steps had not
-finished when the session ended, and ``signoff run`` has not been run on
-it. P4 was signed
+three ECO steps; the clock-leaf ECO then finished, the second timing ECO
+had not routed its changes when the session ended (its session's figures
+are in the record), and ``signoff run`` has not been run on it. P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the

@@ -121,9 +121,22 @@ The clock-leaf check before the second step found 58 leaf nets over
 50 leaves and moved 8 leaf drivers; some twins took sinks 500 um and more
 from their leaf driver, which shows that the gates moved towards their
 enables left long gated clock nets behind them. Its routing stopped once on
-DRT-1231 (the same reset pin) and ran again. It and the second timing ECO
-had not finished when the session ended, and ``signoff run`` has not been
-run on N3.
+DRT-1231 (the same reset pin) and ran again, then routed clean. The
+second timing ECO read that layout's extraction (``flow/extract.tcl``):
+
+::
+
+    eco2: before repair
+    worst slack max -0.57
+    tns max -2.48
+    worst slack min -0.07
+    eco2: after repair, before routing
+    worst slack max -0.18
+    tns max -0.41
+    worst slack min 0.03
+
+Its routing of 83 changed cells (179 nets) had not finished when the
+session ended, and ``signoff run`` has not been run on N3.
 
 Not run on N3: ``signoff run`` and every own check of ``make signoff``,
 the hand-off views, the layout picture of the final database (the picture
