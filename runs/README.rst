@@ -72,9 +72,10 @@ the development build at 8 threads: N1 (flow of commit 79934e0) and N2
 (cc24379) give the flow's own slack after global routing, N2's DRC column
 is the router's count; N3 (flows of e528c2a
 to ae99f15) gives the flow's final report after the first of the top's
-three ECO steps; the clock-leaf ECO then finished, the second timing ECO
-had not routed its changes when the session ended (its session's figures
-are in the record), and ``signoff run`` has not been run on it. P4 was signed
+three ECO steps; the clock-leaf ECO then finished, and the second timing
+ECO routed its changes but had not written its report when the session
+ended (its session's figures are in the record); ``signoff run`` has not
+been run on it. P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the

@@ -135,7 +135,8 @@ second timing ECO read that layout's extraction (``flow/extract.tcl``):
     tns max -0.41
     worst slack min 0.03
 
-Its routing of 83 changed cells (179 nets) had not finished when the
+It routed its 83 changed cells (179 nets) with 0 router violations and
+placed the fillers; its final report and GDS had not been written when the
 session ended, and ``signoff run`` has not been run on N3.
 
 Not run on N3: ``signoff run`` and every own check of ``make signoff``,
