@@ -41,7 +41,7 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: eco-top do-eco-top eco2-top do-eco2-top
+.PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -176,7 +176,7 @@ endef
 # sign-off extracts them (flow/extract.tcl, one corner a session, side by
 # side): the leaves too slow at tt (flow/clock_leaves.tcl) are mended
 # (flow/eco_clock.tcl), then setup and hold are repaired on that layout's
-# own parasitics (flow/eco2.tcl). Its variant is the top's final layout.
+# own parasitics (flow/eco2.tcl).
 TOP_CLOCK = $(TOP)/orfs/results/sky130hd/whf_top/eco_clock
 TOP_ECO2 = $(TOP)/orfs/results/sky130hd/whf_top/eco2
 TOP_RC = $(TOP)/eco_rc
@@ -211,6 +211,47 @@ do-eco2-top:
 	$(call extract_corners,$(TOP_CLOCK)/6_1_fill.odb,$(TOP_RC)/timing,max:ss min:ff)
 	$(call eco_pass,eco2,eco2.tcl,5_6_eco2,ECO_BASE=$(PROJECT)/$(TOP_CLOCK) ECO_RC=$(PROJECT)/$(TOP_RC)/timing)
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# The top's third ECO (flow/eco3.tcl) on the second's layout, on parasitics
+# extracted as sign-off extracts them at ss, tt and ff: useful skew at the
+# last setup misses, repeaters on data nets over the slew limit, twins for
+# slow clock nets.
+TOP_ECO3 = $(TOP)/orfs/results/sky130hd/whf_top/eco3
+TOP_RC3 = $(TOP)/eco3_rc
+include flow/whf_top/eco3.mk
+eco3-top: eco2-top
+	$(STAGE) $(TOP)/eco3.sha256 $(TOP_ECO3)/6_final.gds $(TOP)/eco2.sha256 flow/eco3.tcl flow/eco_route.tcl \
+	    flow/extract.tcl flow/padding.tcl flow/whf_top/eco3.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco3-top
+
+do-eco3-top:
+	rm -rf $(TOP_ECO3) $(TOP_RC3)
+	mkdir -p $(TOP_ECO3) $(TOP_RC3)
+	$(call extract_corners,$(TOP_ECO2)/6_1_fill.odb,$(TOP_RC3),max:ss nom:tt min:ff)
+	$(call eco_pass,eco3,eco3.tcl,5_7_eco3,ECO_BASE=$(PROJECT)/$(TOP_ECO2) ECO_RC=$(PROJECT)/$(TOP_RC3) \
+	    CORNERS="slow typ fast" ECO3_SETUP_TARGET=$(ECO3_SETUP_TARGET) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP) \
+	    ECO3_SLEW_LIMIT=$(ECO3_SLEW_LIMIT) ECO3_SEGMENT=$(ECO3_SEGMENT) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW))
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+
+# The third ECO's script once more, as a fourth step, on the third ECO's
+# layout and its own extraction: that session times its edits without
+# their new wires, and its clock twins move latencies. Its variant is the
+# top's final layout.
+TOP_ECO4 = $(TOP)/orfs/results/sky130hd/whf_top/eco4
+TOP_RC4 = $(TOP)/eco4_rc
+eco4-top: eco3-top
+	$(STAGE) $(TOP)/eco4.sha256 $(TOP_ECO4)/6_final.gds $(TOP)/eco3.sha256 flow/eco3.tcl flow/eco_route.tcl \
+	    flow/extract.tcl flow/padding.tcl flow/whf_top/eco3.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco4-top
+
+do-eco4-top:
+	rm -rf $(TOP_ECO4) $(TOP_RC4)
+	mkdir -p $(TOP_ECO4) $(TOP_RC4)
+	$(call extract_corners,$(TOP_ECO3)/6_1_fill.odb,$(TOP_RC4),max:ss nom:tt min:ff)
+	$(call eco_pass,eco4,eco3.tcl,5_8_eco4,ECO_BASE=$(PROJECT)/$(TOP_ECO3) ECO_RC=$(PROJECT)/$(TOP_RC4) \
+	    CORNERS="slow typ fast" ECO3_SETUP_TARGET=$(ECO3_SETUP_TARGET) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP) \
+	    ECO3_SLEW_LIMIT=$(ECO3_SLEW_LIMIT) ECO3_SEGMENT=$(ECO3_SEGMENT) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW))
+	$(TOP_ORFS) FLOW_VARIANT=eco4 do-6_report do-gds
 
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off
 # runs, the hand-off views and the project's own checks. Up to three steps
@@ -262,14 +303,14 @@ $(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
 
 flow-hitfind: abstract-hitfind
-flow-top: eco2-top
+flow-top: eco4-top
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-top: eco2-top
+signoff-top: eco4-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
@@ -382,9 +423,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco2-top
+pictures-routed: final-hitfind eco4-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO2)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO4)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png

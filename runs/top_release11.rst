@@ -1,5 +1,5 @@
-Release 1.1: the repaired top laid out afresh (N1, N2)
-======================================================
+Release 1.1: the repaired top laid out afresh (N1 to N3)
+========================================================
 
 Release 1.1 holds the record limit and four repairs of the top's own RTL:
 each queue entry keeps the rings' write pointers of the cycle in which it
@@ -136,9 +136,78 @@ second timing ECO read that layout's extraction (``flow/extract.tcl``):
     worst slack min 0.03
 
 It routed its 83 changed cells (179 nets) with 0 router violations and
-placed the fillers; its final report and GDS had not been written when the
-session ended, and ``signoff run`` has not been run on N3.
+placed the fillers. Its final report (written in the next session, from
+the same database) gave setup +0.05 ns at ss and 21 pins over the data
+slew limit, the worst 2.52 ns.
 
-Not run on N3: ``signoff run`` and every own check of ``make signoff``,
-the hand-off views, the layout picture of the final database (the picture
-``whf_top_n3_routed.png`` is the first timing ECO's GDS).
+Sign-off after the second timing ECO
+------------------------------------
+
+``signoff run`` on that layout (``make signoff-top``, development build,
+commit bc32bc2) passed every check but three:
+
+==========================  ==================================================
+check                       N3 after the second timing ECO
+==========================  ==================================================
+setup, ss, func             -0.173 ns (5 endpoints, TNS -0.355 ns): partition
+                            0's input-buffer gate enables and two bank
+                            addresses, all from the input buffers' read
+                            pointers through the crossbar
+data slew, ss               2.974 ns at ``u_bank_0/place17742/A`` (21 pins)
+clock slew, tt              228.3 ps at ``u_bank_6/read1_pending``'s clock
+                            pin (29 sink pins over 150 ps, on 9 nets)
+hold, ff                    +0.030 ns
+port skew (sign-off)        0.475 ns
+gatesim                     24 of 24 (the twelve bench runs on the
+                            synthesized and the final netlist)
+drc, lvs, antenna, routing  passed
+==========================  ==================================================
+
+The record check also failed, since ``runs/signoff.csv`` holds release
+1.0's figures until a run with ``--record``.
+
+The slow data nets were long detours: the first timing ECO had put a
+``buf_8`` beside the driver of ``u_bank_0/net17742``, and the router then
+took that net 3.5 mm round, down the channel between the bank rows and
+along the die's south edge, for a straight distance of 660 um through the
+crowded hub; ``net22061`` ran 1.35 mm for 1.1 mm. The setup misses were
+clock-gate enables and bank addresses whose capture registers had room to
+spare: 1.1 ns and more on what they launch. The slow clock pins were at
+the far ends of leaf nets and on clock gates that N2 had moved.
+
+The third ECO (``flow/eco3.tcl``)
+---------------------------------
+
+A third ECO step on that layout reads parasitics extracted as sign-off
+extracts them at ss, tt and ff, all three corners in one session, and
+makes three kinds of edit:
+
+- useful skew: each setup endpoint below +0.10 ns whose register or clock
+  gate launches with room gets one or two ``clkbuf_16`` ahead of its clock
+  pin (10 buffers on 8 endpoints);
+- repeaters: each data net over 0.90 ns of slew at ss gets a ``buf_8``
+  for about each 900 um of its routed path, placed on that path clear of
+  the macros (8 repeaters on 6 nets, three of them on
+  ``u_bank_0/net17742``);
+- clock twins: each clock net with a sink over 0.140 ns at tt gets a twin
+  of its driver beside the sinks on the side of its slowest pin (21 nets).
+
+It then repairs hold at ff (60 buffers) and setup by sizing, and routes
+the changed nets (0 router violations, no antenna violation). Its first
+version's layout, in ``signoff run`` (development build, stopped before
+the DRC), met the clock slew limit at tt everywhere and the data slew
+limit on every data net, but:
+
+- ``clkbuf_leaf_31_clk/A`` and ``clkbuf_leaf_30_clk/A`` on the clock net
+  ``clknet_3_6_0_clk`` read 1.003 and 1.002 ns at ss, over the design's
+  1.0 ns limit: the twins' inputs had loaded that net further;
+- setup in ``func`` missed by 0.33 ps on ``scan_in[6]`` to
+  ``u_hitfind_3/scan_in[0]``, whose input delay is counted from
+  ``u_builder/q_row[117]``'s clock pin, a register below one of the
+  twinned leaves: its clock now came later.
+
+The third ECO therefore also twins clock nets with a pin over 0.90 ns at
+ss (``clknet_3_6_0_clk`` and ``clknet_leaf_23_clk`` on that layout), and
+the second ECO's script runs once more, as a fourth step, on the third's
+layout and its own extraction, since the third ECO's session times its
+edits without their new wires.
