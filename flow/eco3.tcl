@@ -38,6 +38,9 @@ foreach {corner file} {slow ss typ tt fast ff} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# New cells and nets take the variant's name (eco3, eco4), so that the
+# second run's names differ from the first's
+set prefix $::env(FLOW_VARIANT)
 set delay_cell sky130_fd_sc_hd__clkbuf_16
 set repeater_cell sky130_fd_sc_hd__buf_8
 
@@ -79,6 +82,9 @@ proc eco3_slew_pins {scene} {
 proc eco3_buffer {block master name x y loads} {
     set in [[lindex $loads 0] getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "eco3.tcl: cannot create $name (the name is taken, or $master is unknown)"
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $in
@@ -176,7 +182,7 @@ foreach end $ends {
     lassign [eco3_location [sta::sta_to_db_inst $cell]] x y
     set clock_iterm [sta::sta_to_db_pin $clock_pin]
     for {set i 0} {$i < $count} {incr i} {
-        eco3_buffer $block $delay_cell eco3_skew_$skews $x $y [list $clock_iterm]
+        eco3_buffer $block $delay_cell ${prefix}_skew_$skews $x $y [list $clock_iterm]
         incr skews
     }
     dict set skewed [get_full_name $cell] 1
@@ -431,7 +437,7 @@ dict for {name net} $slow_nets {
     # drives the next
     foreach place [lreverse $places] {
         lassign $place x y
-        set repeater [eco3_buffer $block $repeater_cell eco3_repeater_$repeaters $x $y $loads]
+        set repeater [eco3_buffer $block $repeater_cell ${prefix}_repeater_$repeaters $x $y $loads]
         set loads [list [$repeater findITerm A]]
         incr repeaters
     }
@@ -555,8 +561,11 @@ dict for {name slow_iterms} $leaves {
         set cx [expr {round([tcl::mathop::+ {*}[lmap sink $away {lindex $sink 1}]] / double([llength $away]))}]
         set cy [expr {round([tcl::mathop::+ {*}[lmap sink $away {lindex $sink 2}]] / double([llength $away]))}]
     }
-    set twin_name eco3_clock_twin_$twins
+    set twin_name ${prefix}_clock_twin_$twins
     set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+    if {$twin eq "NULL"} {
+        error "eco3.tcl: cannot create $twin_name"
+    }
     $twin setLocation $cx $cy
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect [[$driver findITerm A] getNet]
