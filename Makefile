@@ -41,7 +41,7 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top
+.PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top eco5-top do-eco5-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -235,8 +235,7 @@ do-eco3-top:
 
 # The third ECO's script once more, as a fourth step, on the third ECO's
 # layout and its own extraction: that session times its edits without
-# their new wires, and its clock twins move latencies. Its variant is the
-# top's final layout.
+# their new wires, and its clock twins move latencies.
 TOP_ECO4 = $(TOP)/orfs/results/sky130hd/whf_top/eco4
 TOP_RC4 = $(TOP)/eco4_rc
 eco4-top: eco3-top
@@ -252,6 +251,23 @@ do-eco4-top:
 	    CORNERS="slow typ fast" ECO3_SETUP_TARGET=$(ECO3_SETUP_TARGET) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP) \
 	    ECO3_SLEW_LIMIT=$(ECO3_SLEW_LIMIT) ECO3_SEGMENT=$(ECO3_SEGMENT) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW))
 	$(TOP_ORFS) FLOW_VARIANT=eco4 do-6_report do-gds
+
+# The last ECO (flow/eco5.tcl) on the fourth step's layout and its own
+# extraction: the partitions' clock follows the top's registers again, then
+# hold and setup are repaired. Its variant is the top's final layout.
+TOP_ECO5 = $(TOP)/orfs/results/sky130hd/whf_top/eco5
+TOP_RC5 = $(TOP)/eco5_rc
+eco5-top: eco4-top
+	$(STAGE) $(TOP)/eco5.sha256 $(TOP_ECO5)/6_final.gds $(TOP)/eco4.sha256 flow/eco5.tcl flow/eco_route.tcl \
+	    flow/extract.tcl flow/padding.tcl $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco5-top
+
+do-eco5-top:
+	rm -rf $(TOP_ECO5) $(TOP_RC5)
+	mkdir -p $(TOP_ECO5) $(TOP_RC5)
+	$(call extract_corners,$(TOP_ECO4)/6_1_fill.odb,$(TOP_RC5),max:ss nom:tt min:ff)
+	$(call eco_pass,eco5,eco5.tcl,5_9_eco5,ECO_BASE=$(PROJECT)/$(TOP_ECO4) ECO_RC=$(PROJECT)/$(TOP_RC5) CORNERS="slow typ fast")
+	$(TOP_ORFS) FLOW_VARIANT=eco5 do-6_report do-gds
 
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off
 # runs, the hand-off views and the project's own checks. Up to three steps
@@ -303,14 +319,14 @@ $(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
 
 flow-hitfind: abstract-hitfind
-flow-top: eco4-top
+flow-top: eco5-top
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-top: eco4-top
+signoff-top: eco5-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
@@ -423,9 +439,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco4-top
+pictures-routed: final-hitfind eco5-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO4)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO5)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png
