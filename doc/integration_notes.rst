@@ -34,14 +34,18 @@ The figures in these notes marked T8 are release 1.0's. Release 1.1's
 figures, and the comparison of both releases, are in the Platte-WHF
 README and in the run record of N3.
 
-Release 1.1 is not signed off. N3 has been routed and taken through the
-first two of the top's three ECO steps; in the flow's own figures it still
-misses setup at ss (by 0.18 ns before the last step routes its changes)
-and the slew limit on a clock leaf after the first step, and
-sign-off has not been run on it (Platte-WHF, section What is closed and
-what is open). No hand-off view has been built from N3, and views that
-``make handoff`` builds from it before sign-off are for trial integration
-only.
+Release 1.1's top (run N3e) gave SIGNOFF PASS in the development build
+(Platte-WHF, section Release 1.1's top). Its clock differs from T8's in
+three ways that reach the block's edge: the mean clock arrival at the
+top's registers, from which the port budgets count, is 5.230 ns at ss,
+2.907 ns at tt and 1.897 ns at ff; every port register lies within
+0.435 ns of that mean at ss (limit 0.5 ns); and the partitions' own
+clock tree has one more delay buffer at its head, added by the fifth ECO
+step when the top's registers had come later than the partitions' flops.
+The project's own checks, the hand-off
+views among them, have not been run on N3e, so views that ``make
+handoff`` builds from it have not been compared with sign-off
+(Platte-WHF, section What is closed and what is open).
 
 Clock
 -----

@@ -36,7 +36,11 @@ L17  whf_top 1.1  ECO, sign-off   -0.070    n/r       n/r        0         n/r  
 L18  whf_top 1.1  ECO, sign-off   +0.041    0         +0.009     0         0    682 added, 272 removed
 N1   whf_top 1.1  global route    -1.569    -69.9     n/r        0         n/r  36,614 cells synthesized, stopped
 N2   whf_top 1.1  routed          -0.466    -17.7     n/r        0         6    gates moved; final report stopped
-N3   whf_top 1.1  ECO, timing     -0.32     -0.60     n/r        0         0    first timing ECO; last one unrouted
+N3   whf_top 1.1  ECO, timing     -0.32     -0.60     n/r        0         0    first timing ECO, flow's report
+N3b  whf_top 1.1  ECO, sign-off   -0.173    -0.355    +0.030     0         0    after the second timing ECO
+N3c  whf_top 1.1  ECO, sign-off   -0.159    -0.254    -0.022     0         n/r  after the fourth step (no DRC)
+N3d  whf_top 1.1  ECO, sign-off   +0.0001   0         +0.019     0         0    after the fifth; port skew 0.666
+N3e  whf_top 1.1  ECO, sign-off   +0.0002   0         +0.031     0         0    final (eco6), 57,155 placed
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
@@ -66,16 +70,16 @@ its own (7 threads; its DRC column counts sign-off's ``nwell.2a``
 violations), L17 ``signoff run`` on ``make eco-limit`` of commit d30e5d0
 (8 threads), stopped after LVS, which found VDD in 9,838 pieces. L18 is
 ``make eco-limit`` and ``make signoff-limit SIGNOFF_ARGS=--record`` with
-the flow of commit ff798c5 (8 threads, L17's patch), SIGNOFF OPEN. N1 to N3 are
+the flow of commit ff798c5 (8 threads, L17's patch), SIGNOFF OPEN. N1 to N3e are
 release 1.1's top laid out afresh from its RTL (``top_release11.rst``), in
 the development build at 8 threads: N1 (flow of commit 79934e0) and N2
 (cc24379) give the flow's own slack after global routing, N2's DRC column
-is the router's count; N3 (flows of e528c2a
-to ae99f15) gives the flow's final report after the first of the top's
-three ECO steps; the clock-leaf ECO then finished, and the second timing
-ECO routed its changes but had not written its report when the session
-ended (its session's figures are in the record); ``signoff run`` has not
-been run on it. P4 was signed
+is the router's count; N3 (flows of e528c2a to ae99f15) gives the flow's
+final report after the first of the top's ECO steps. N3b to N3e are
+``signoff run`` figures (hold is the worst over the corners) on the
+layouts after the second timing ECO (bc32bc2), the fourth step (53698e6
+and eb1670d, stopped during its DRC), the fifth (7e48ba0; every check
+passed but port skew) and the sixth, the final layout (dce1626). P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -102,14 +106,15 @@ Records
   what the bound on rerouted nets counts, and the first clean ``make
   signoff`` of both releases.
 - ``top_release11.rst``: release 1.1's top laid out afresh from the
-  repaired RTL, the clock gates moved towards their enables and the
-  sign-off run (N1 to N3).
+  repaired RTL, the clock gates moved towards their enables, the ECO
+  steps on sign-off's kind of extraction (useful skew, repeaters, clock
+  twins, the partitions' clock and the port registers brought back to the
+  mean) and the sign-off runs (N1 to N3e).
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
 cells coloured by module, drawn from the placed databases;
 ``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T8) and
 ``whf_top_limit_routed.png`` (release 1.1's ECO, L18), the metal layers of
 the GDS (``make pictures-routed``); ``whf_top_n3_routed.png``, release
-1.1's top after its first timing ECO (N3, the same script on that step's
-GDS); ``whf_top_congestion.png``, the global router's
+1.1's final top (N3e, the same script on that step's GDS); ``whf_top_congestion.png``, the global router's
 congestion map of the top on its final placement (T5).

@@ -208,6 +208,132 @@ limit on every data net, but:
 
 The third ECO therefore also twins clock nets with a pin over 0.90 ns at
 ss (``clknet_3_6_0_clk`` and ``clknet_leaf_23_clk`` on that layout), and
-the second ECO's script runs once more, as a fourth step, on the third's
-layout and its own extraction, since the third ECO's session times its
-edits without their new wires.
+it runs twice (variants ``eco3`` and ``eco4``), the second time on the
+first's layout and its own extraction, since its session times its edits
+without their new wires.
+
+==============================  ==========================  ==========================
+                                third ECO (``eco3``)        fourth (``eco4``)
+==============================  ==========================  ==========================
+setup at ss before the edits    -0.17 ns (TNS -0.36 ns)     -0.36 ns (TNS -1.13 ns)
+clock buffers (useful skew)     10 on 8 ends                15 on 8 clock gates
+repeaters                       8 on 6 nets                 none
+clock twins                     23 nets                     2 nets
+hold buffers, resized cells     133, 19                     79, 22
+cells changed, nets rerouted    193, 382                    115, 224
+router violations               0                           0
+flow's report: setup, slews     -0.04 ns, none over         +0.03 ns, none over
+==============================  ==========================  ==========================
+
+In the fourth step's session, before its edits, the gate clones of
+partition 0's input buffer (``gate_clone_146`` to ``gate_clone_153``)
+missed setup: the third step's twins had moved their clock. The third step ran with ``flow/eco3.tcl`` of commit 53698e6 and the
+fourth with that of eb1670d, which differs only in naming new cells after
+the variant (``eco3_*`` in the third step either way; the stage was
+marked up to date rather than run again). ``signoff
+run`` on the fourth step's layout (``make signoff``, development build,
+stopped during its DRC) passed every
+slew limit, the clock-slew limit at tt and the electrical checks, but
+missed:
+
+- setup in ``func`` by 0.159 ns on ``scan_in[6]`` to
+  ``u_hitfind_3/scan_in[0]`` (3 endpoints, TNS -0.254 ns): the input
+  delay counts from the register nearest the mean clock arrival, which
+  now came at 5.516 ns, 0.16 ns later than on the second ECO's layout;
+- hold by 0.022 ns at ff (21 endpoints) and 0.006 ns at tt (5), on
+  partition outputs into the input buffers and on a few scan inputs.
+
+The ECO steps' clock buffers and twins had delayed the registers' tree,
+while the partitions' own clock tree stayed as the clock tree stage had
+balanced it, so the partitions' flops came 0.12 ns before the registers'
+mean.
+
+The last ECO (``flow/eco5.tcl``)
+--------------------------------
+
+The last step applies the clock tree stage's rule again on the fourth
+step's extraction: the partitions' flops (their clk pins plus the slow
+view's 1.847 ns of insertion delay) may stand at most 0.1 ns below the
+registers' mean, and delay buffers at the head of the partitions' tree
+bring them there. On the fourth step's layout the registers stood at
+5.516 ns and the partitions' flops at 5.400 ns, and one ``clkbuf_16``
+brought these to 5.577 ns. Hold and setup are then repaired as in the
+other steps (19 hold buffers, 6 cells resized, 25 cells changed and 54
+nets routed again, after one retry on the DRT-1231 pin of N3). The flow's
+report gave setup +0.20 ns at ss and no slew over its limit.
+
+``make signoff SIGNOFF_ARGS=--record`` on that layout (development build,
+commit 7e48ba0 with ``signoff/pending`` emptied) gave SIGNOFF PASS for
+the partition, and for the top every check passed (slack 45 of 45 items:
+setup, hold, recovery and removal in both modes at all three corners;
+electrical 19 of 19; LVS; gatesim 24 of 24) but one:
+
+::
+
+    FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/ss_100C_1v60/clk: 0.66602 ns (at most 0.5),
+          u_fcmd_decoder/word[10]$_DFF_P_/CLK at 4.563, mean 5.229;
+          1 of 112 port registers over
+
+A register on a port path may stand at most 0.5 ns from the mean clock
+arrival. The ECO steps had moved the mean from 5.114 ns (the second timing
+ECO's layout) to 5.229 ns at ss, and left this register's clock where it
+was. The project's own checks did not run, since they wait for the top's
+sign-off step.
+
+The last ECO (``flow/eco6.tcl``)
+--------------------------------
+
+The last step measures each port register's clock arrival and the mean
+as the constraints' helper measures them for the port budgets (the
+middle of the early and late arrival, per corner), and gives each port
+register more than 0.35 ns before the mean at any corner clock buffers
+ahead of its clock pin, one for each 0.18 ns of the excess, when what it
+launches has room. On the fifth step's layout it found 43 such port
+registers: ``u_fcmd_decoder/word[10]`` at 0.666 ns before the mean got two
+buffers (it launches with 5.6 ns to spare) and
+``u_readout/u_convert/l1a_valid_q`` at 0.358 ns one. Hold and setup are
+repaired as before.
+
+Sign-off of the final layout
+----------------------------
+
+The sixth step (variant ``eco6``) added the 3 clock buffers and 6 hold
+buffers (9 cells changed, 17 nets routed again) with 0 router violations; the flow's report gave
+setup +0.20 ns at ss and no slew over its limit. ``make signoff-top
+SIGNOFF_ARGS=--record`` on its layout (development build, flow of commit
+dce1626, 8 threads) gave:
+
+::
+
+    SIGNOFF PASS whf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==================================================
+check                       N3 final (``eco6``)
+==========================  ==================================================
+setup, ss, func             +0.0002 ns (shift +13.76 ns)
+hold, all corners           +0.031 ns
+clock slew at tt            142.3 ps (limit 150)
+port skew                   0.435 ns (limit 0.5)
+mean clock arrival          5.230 ns at ss, 2.907 ns at tt, 1.897 ns at ff
+power (typical, workload)   155.7 mW
+static IR drop              0.33%
+placed cells, cell area     57,155, 598,448 um2 (51.4% of the core)
+wire length                 4.527 m
+==========================  ==================================================
+
+The least setup slack, 0.2 ps, is on the enable of
+``u_crossbar/gen_partition[0].u_input_buffer/gen_entry[1].u_gate`` from
+``gen_partition[3].u_input_buffer/gen_entry[2].value[34]``, the path class
+that N1 to N3 missed by 1.57 to 0.17 ns.
+
+The gate-level check (gatesim) ran the twelve bench runs, ``aging`` and
+``readout`` among them, on the synthesized netlist and on this layout's
+netlist, 24 of 24 passed; the case at ``WIRES = 10`` has no netlist, since
+the layout is built at ``WIRES = 8``. Not run on this layout in this
+session: the project's own checks of ``make signoff`` (flat timing, bank
+paths, port skew, the reset X-check of the netlist, the scan shift, bank
+and clock latency, the hand-off views and their check), a clean ``make
+signoff`` from a fresh clone and ``signoff run --release``. The picture
+``whf_top_n3_routed.png`` is this layout's GDS.
+
