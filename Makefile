@@ -102,6 +102,7 @@ export VIEWS_STAGE ?= 6_final
 VIEWS_AFTER = $(if $(filter 6_final,$(VIEWS_STAGE)),final,place)
 abstract-hitfind: $(VIEWS_AFTER)-hitfind
 	$(STAGE) $(HF)/abstract.sha256 $(HF)/whf_hitfind.lef $(HF)/$(VIEWS_AFTER).sha256 flow/views.tcl flow/antenna_lef.py \
+	    flow/view_margin.py \
 	    constraints/whf_hitfind.sdc $(HF_FLOW) -- \
 	    $(MAKE) --no-print-directory do-abstract-hitfind
 
@@ -384,11 +385,14 @@ do-floorplan-hitfind:
 	test -f $(HF)/outline.mk
 	$(HF_ORFS) do-floorplan
 
+# The views' input constraints leave out the 5% derates, which
+# flow/view_margin.py adds back as a margin for each corner
 do-abstract-hitfind:
 	rm -f $(HF)/whf_hitfind.lef $(HF)/whf_hitfind_*.lib
 	for corner in slow fast typ; do \
 	    $(HF_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	    test -f $(HF)/whf_hitfind_$$corner.lib || exit 1; \
+	    $(PYTHON) flow/view_margin.py $(HF)/whf_hitfind_$$corner.lib $$corner || exit 1; \
 	done
 	$(PYTHON) flow/antenna_lef.py $(HF_RESULTS)/whf_hitfind.lef $(HF)/whf_hitfind.lef
 
@@ -478,7 +482,7 @@ route-probe: place-hitfind place-top
 	    $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
 
 # Reference model, cases, bench and probe
-.PHONY: model-test cases cases-check harness-check bench bench-wires probe
+.PHONY: model-test cases cases-check harness-check bench bench-wires bench-load probe
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -497,12 +501,16 @@ cases-check:
 harness-check:
 	$(PYTHON) tb/partition_harness.py --check
 
-bench: bench-wires
+bench: bench-wires bench-load
 	tb/run_bench.sh
 
 # The top built with WIRES = 10 (40 wires)
 bench-wires:
 	BENCH_OUT=$(BUILD)/bench_wires tb/run_wires.sh
+
+# The top at WIRES = 8 and 10 under a steady load with one long readout stall
+bench-load:
+	BENCH_OUT=$(BUILD)/bench_load tb/run_load.sh
 
 probe:
 	tests/probe/run.sh workload conflict
@@ -519,12 +527,14 @@ probe:
 # The checks that need the routed levels, each on its bad input: the
 # hand-off check with a partition budget 0.1 ns off and with one exception's
 # reason removed, the pin table check on a hand-edited table, the port skew
-# check on parasitics that lack one net
+# check on parasitics that lack one net, the bank latency probe on the routed
+# netlist with one of its registers renamed
 .PHONY: routed-bad-inputs
 routed-bad-inputs: handoff
 	@mkdir -p $(BUILD)/checks/bad
 	@failed=0; \
-	for case in handoff_bad_budget:HANDOFF handoff_bad_reason:HANDOFF pin_table_stale:PIN port_skew_missing_net:PORT; do \
+	for case in handoff_bad_budget:HANDOFF handoff_bad_reason:HANDOFF pin_table_stale:PIN port_skew_missing_net:PORT \
+	    probe_missing_register:BANK; do \
 	    script=$${case%%:*}; verdict="$${case#*:}"; \
 	    if tests/cases/$$script.sh $(BUILD)/checks/bad > $(BUILD)/checks/bad/$$script.log 2>&1; then \
 	        echo "$$script: the check passed on its bad input"; failed=$$((failed + 1)); \
@@ -534,14 +544,15 @@ routed-bad-inputs: handoff
 	done; \
 	if [ $$failed -eq 0 ]; then echo "ROUTED BAD INPUTS PASS"; else echo "ROUTED BAD INPUTS FAIL"; exit 1; fi
 
-# CI: function sign-off of both levels, the bench at WIRES = 10, the
+# CI: function sign-off of both levels, the bench at WIRES = 10, the load bench, the
 # partition flow through global placement, the early constraint checks and
 # the floorplan script. CI builds in a folder of its own, with the
 # partition's views taken from placement, so that it stops at the top's
 # placement. The function checks and the flow run side by side in two
 # lanes, each step's output in build/ci/logs; the closing line counts the
 # steps.
-CI_FUNCTION = model-test cases-check harness-check ci-signoff-top ci-signoff-hitfind bench-wires probe xcheck checks-bad-inputs
+CI_FUNCTION = model-test cases-check harness-check ci-signoff-top ci-signoff-hitfind bench-wires bench-load probe xcheck \
+    checks-bad-inputs
 CI_FLOW = ci-flow early check-floorplan
 CI_LOGS = $(BUILD)/ci/logs
 .PHONY: ci ci-lane ci-signoff-top ci-signoff-hitfind

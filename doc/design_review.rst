@@ -10,14 +10,13 @@ to S6 from a second round on the plan, and rows C1 to C8 from a review of
 the rewritten clock tree (the plan's "Clock tree" section) after the
 first routed top, rows L1 to L8 from a review of the record limit of
 release 1.1 (interface specification, section Record limit; plan, section
-Record limit), and rows A1 to A8 from a review of the readout's start
+Record limit), and rows A1 to A9 from a review of the readout's start
 points and the flags that replace folded ages (plan, sections Readout
 start points and Ages and marks). A bench run named below is one of the
 twelve runs of the bench. Rows up to L8 name the runs as they stood in the
-sign-off run T8 (its bench and gate-level checks); rows A1 to A8 name
-release 1.1's runs, which have passed on the RTL (the gate-level check of
-release 1.1's layout has not been run). Runs P1 to N3 are those of the run
-records (Runs).
+sign-off run T8 (its bench and gate-level checks); rows A1 to A9 name
+release 1.1's runs, which have passed on the RTL of this tree. Runs P1 to
+N5 are those of the run records (Runs).
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +203,10 @@ records (Runs).
      - The scan starts its depth count at the number of writes since the start point, taken from the ring's current pointer, so the depth of every read is counted from the current newest entry as before, and the fill count of the ring bounds the reads as before.
      - Bench run ``readout`` (a full ring read back while a neighbor is written every 12 cycles).
    * - A3
-     - A ring written 64 times or more between the start point and the scan has a pointer that has come round, and the writes since the point count modulo 64.
-     - medium
-     - The scan then reads up to 64 entries, all newer than the window, and skips them; the window's entries of that ring were overwritten in any case. The plan states the bound on such a ring's cost and when it occurs (a wait of some 8,000 cycles at 0.25 hits a cycle).
-     - None.
+     - A ring written 64 times or more between the start point and the scan has a pointer that has come round, and the writes since the point count modulo 64. The scan then reads up to 64 entries written after the start point, so a wait of some 8,000 cycles at 0.25 hits a cycle makes every queued event cost about 2,000 cycles, and the readout does not recover after a stall of 9,500 cycles.
+     - high
+     - Each queue entry and the scan keep a 2-bit lap state per ring (empty at the start point, or none, one, two or more writes onto entry 0 since). The scan skips a ring that was empty or has come round, and the latter sets ``ring overwritten``.
+     - Bench run ``readout`` (its last parts: k = 20 to 130 writes to each ring after a waiting event's start points, rings that held entries and come round while their event waits or is read out, and a stall of 13,500 cycles under the load of A7), and the bench at ``WIRES = 10`` (k = 0 to 110, the event's time the same for every k).
    * - A4
      - The sweep empties a ring between the start point and the scan, and a later write makes its fill count smaller than the writes since the point.
      - low
@@ -229,7 +228,12 @@ records (Runs).
      - The start points make an event's cost independent of its wait.
      - Bench run ``readout`` (its last part: 0.25 hits a cycle, an accept every 600 cycles and a stall of 1,500 cycles, after which no accept is lost).
    * - A8
-     - The points cost about 1,730 flops and a 192-bit head multiplexer.
+     - The points cost about 1,730 flops and a 192-bit head multiplexer, and the lap states 576 flops on the free-running clock and a 64-bit head multiplexer.
      - low
-     - Each entry's points sit behind their own clock gate, which opens once per accept. The top's cell count after synthesis stays within the size check's bar.
-     - Run records: synthesis and placement of release 1.1's top (N1, N2).
+     - Each entry's points sit behind their own clock gate, which opens once per accept. The lap states use one marker per ring, so that 2 bits hold them, and the marker writes are registered once near the crossbar, so that the late write grant does not reach the queue. The top's cell count after synthesis stays within the size check's bar (38,366 of 39,000).
+     - Run records: synthesis of the top (N1, N2, N5), and N4's clock tree (-0.44 ns on a lap state before the markers were registered).
+   * - A9
+     - A ring that was full at the start point and has since taken fewer writes than its depth has lost its oldest start-point entries, but its fill count stays at 64, so the reads end at the last surviving entry without ``ring overwritten`` even when the window reaches below it.
+     - high
+     - Each ring keeps a registered flag that its last write overwrote an entry. With the flag set and writes since the start point, the scan reads one entry past the surviving ones, and the overwrite test flags that read unless an older result ends the ring first.
+     - The load bench (``make bench-load``: the top at ``WIRES = 8`` with stalls of 9,500 and 9,800 cycles and at ``WIRES = 10`` with 8,000, under the load of A7), whose second and third runs fail without the flag.

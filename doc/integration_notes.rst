@@ -34,18 +34,20 @@ The figures in these notes marked T8 are release 1.0's. Release 1.1's
 figures, and the comparison of both releases, are in the Platte-WHF
 README and in the run record of N3.
 
-Release 1.1's top (run N3e) gave SIGNOFF PASS in the development build
-(Platte-WHF, section Release 1.1's top). Its clock differs from T8's in
-three ways that reach the block's edge: the mean clock arrival at the
-top's registers, from which the port budgets count, is 5.230 ns at ss,
-2.907 ns at tt and 1.897 ns at ff; every port register lies within
-0.435 ns of that mean at ss (limit 0.5 ns); and the partitions' own
-clock tree has one more delay buffer at its head, added by the fifth ECO
-step when the top's registers had come later than the partitions' flops.
-The project's own checks, the hand-off
-views among them, have not been run on N3e, so views that ``make
-handoff`` builds from it have not been compared with sign-off
-(Platte-WHF, section What is closed and what is open).
+Release 1.1's RTL adds a lap state and an overwrite flag for each ring to
+the readout (Platte-WHF plan, section Readout start points), and its top
+is being laid out again from that RTL (run N5). The top laid out from the
+RTL before them (run N3e) gave SIGNOFF PASS in the development build, but
+it is not a layout of release 1.1's RTL, and the project's own flat timing
+check found that it misses setup by 0.130 ns at ss on the path from
+``scan_in[6]`` into partition 3, because the partition's timing views left
+out the 5% derates on their input pins. The views now carry that margin
+(up to 0.17 ns at ss), so the top is closed against it. Open at this
+hand-over: N5's sign-off, the project's own checks on it (flat timing, bank
+paths, port skew, the reset X-check of the netlist, scan shift, bank and
+clock latency), its hand-off views and their check, and a clean build of
+release 1.1 from a fresh clone (Platte-WHF, section What is closed and
+what is open). The clock figures below are T8's.
 
 Clock
 -----

@@ -396,8 +396,12 @@ plan), so that every hit of its window has been written. From that cycle on
 the event is ready, however long it then waits. A ring's newest entry in
 that cycle is the ring's start point for the event: every entry written
 later is newer than the window, so the scan never reads it, and the time
-that an event takes does not grow with its wait. Its words are, in this
-order:
+that an event takes does not grow with its wait. A ring that has taken as
+many writes as its depth since its start point, by the cycle in which the
+scan comes to it, holds no entry that the event may read, and the scan
+does not read it. If the ring held an entry at the start point, that entry
+has been overwritten, and the ring sets ``ring overwritten``. Its words are,
+in this order:
 
 1. a header,
 2. the records of rings 0 to 31 in turn: each ring is read backwards from
@@ -422,7 +426,9 @@ Wire value 63 marks headers and trailers. The trailer flags are:
 - hits dropped, segments dropped, accept lost, packet discarded: sticky,
   set by any such event since the previous trailer, cleared by this one;
 - ring overwritten: a ring of this event was overwritten under the scan
-  (writes had reached the entry about to be read), and that ring ended there;
+  (writes had reached the entry about to be read), and that ring ended
+  there, or a ring that held an entry at its start point had taken as many
+  writes as its depth since then when the scan came to it, and was not read;
 - data lost: the window start was 2^15 or more cycles old when a ring of
   this event was about to be read (up to the cycle its first read is
   issued), so the search ended there (the rings that follow are not read).
@@ -496,7 +502,7 @@ case                                             outcome
 two partitions' records for one bank in a cycle  one is written, round robin; the other waits in its input buffer
 lookup of a ring written in the same cycle       sees the write when it comes from a lower partition, else not
 lookup against a later write to its ring         does not see it (pointer taken at the lookup's write)
-readout scan of a ring that is being written     entries written after the event became ready are not read; an overwritten entry ends the ring and sets its flag
+readout scan of a ring that is being written     entries written after the event became ready are not read, nor is a ring that came round since; an overwritten entry ends the ring and sets its flag
 bank port 0: write, lookup and readout read      write first, then lookup, then readout (readout first after 8 cycles of waiting)
 bank port 1: lookup and readout read             lookup first, readout after 8 cycles of waiting
 level-1 accept and event-counter reset together  the counter reset acts first

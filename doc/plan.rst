@@ -409,6 +409,58 @@ flops an entry and 192 more in the scan for the event being read, about
 1,730 flops in all, each entry's behind its own clock gate, which opens
 once per accept.
 
+The pointer alone cannot tell a ring that took 64 writes since the start
+point from one that took none. Each entry therefore also keeps a lap state
+of 2 bits for every ring, set when the point is taken and updated in every
+cycle after:
+
+=====  ==========================================================
+state  meaning
+=====  ==========================================================
+00     no marker write since the start point
+01     one marker write
+11     two or more marker writes
+10     the ring was empty at the start point
+=====  ==========================================================
+
+A marker write is one that moves the ring's pointer on to entry 0. After
+one, the ring has come round exactly when its pointer is back at or past
+the start point, and after two it has in any case. At the pop the scan
+takes the head's states and keeps them up to date for the event it reads.
+At a ring's start it skips a ring that was empty at the start point, since
+every entry it holds is newer, and a ring that has come round, which also
+sets ``ring overwritten``. Both cost the start cycle only. The states take
+512 flops in the queue and 64 in the scan. They change with the rings'
+writes, so they sit on the free-running clock.
+
+The marker writes are registered once in the readout (32 flops), because
+the crossbar's write grant comes late in the cycle and the queue lies far
+from it: unregistered, the grant reached the 512 lap-state flops through
+about 3.4 ns of wire and gates, and missed setup by 0.44 ns after the clock
+tree of run N4. The states therefore hold the writes up to two cycles
+back, and the scan adds the last cycle's marker write wherever it reads a
+state, so that the state and the pointer always describe the same writes.
+
+A ring that was full at the start point loses its oldest start-point
+entry with every write after it, while its fill count stays at 64. Reads
+that stopped when their count reached the fill count therefore ended at
+the last surviving entry without a flag, although the next one, held at
+the start point, had been overwritten. Each ring also has a registered
+flag that its last write overwrote an entry, set by a write to a full
+ring and cleared whenever the ring is not full. When it is set at a
+ring's start and the ring has taken writes since the start point, some
+entry that the ring held then is gone, so the scan reads one entry past
+the surviving ones. The overwrite test flags that read unless an older
+result ends the ring first. A ring that was not full at the start point
+and has just been filled by the writes since has the flag clear, and its
+reads end with the entries that it held.
+
+With the start points, 8 waiting accepts at 0.25 hits a cycle each wait
+longer than a ring takes to come round (about 8,200 cycles) once a stall
+lasts that long. Without the lap states every such event read whole rings,
+about 2,000 cycles each, more than the 600 cycles between accepts, so the
+readout never caught up after a stall of about 9,500 cycles.
+
 An event now costs a cycle for each empty ring, a read for each entry
 written between its window end and its ready point and for each entry in
 its window, and about 2.2 + min(n, 7) cycles for a ring with n entries
@@ -417,12 +469,8 @@ the result that ends it has come back. From header to trailer at
 ``ro_data``, with ``ro_ready`` high, events over 32 rings of 1, 2 ... 8
 entries older than the window took 102, 134, 166, 198, 230, 262, 294 and
 294 cycles, against 33 for 32 empty rings (a simulation of release 1.1's
-RTL outside the bench). None of it depends on how long the event waited. A ring that
-receives 64 or more writes between the ready point and its scan has come
-round (at 0.25 hits a cycle that takes a wait of some 8,000 cycles). Its
-depth then counts from the pointer modulo 64, so the scan may read up to
-64 entries, all newer than the window, and skip them. Its window entries
-were overwritten in any case.
+RTL outside the bench). None of it depends on how long the event waited,
+also when its rings come round during the wait.
 
 Ages and marks
 --------------
@@ -469,8 +517,10 @@ readout engine (4,400 cells, 1,700 of them flops). The count is above the
 size check's bar of 1.5 times that figure. As placed, the two levels hold
 about 95,300 cells (4 x 14,651 plus 36,744) and 8 SRAMs, against the 77,000
 of the estimate. Release 1.1's record limit and readout start points
-bring the top's own logic to 36,614 cells, still within the bar, at 47.0%
-of release 1.0's core.
+brought the top's own logic to 36,614 cells after synthesis, 34,942 of
+them neither buffers nor ties. The rings' lap states and overwrite flags
+bring it to 40,331 and 38,366 (synthesis of run N5), so the size check's
+bar of 39,000, which counts the latter, is kept by 634 cells.
 
 RTL freeze
 ----------

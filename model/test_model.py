@@ -13,6 +13,7 @@ ORIGIN = RESET + 2
 CLEAN = (70, 190, 250, 210, 160, 115, 80, 52, 33, 20, 11, 5, 2)
 CLEAN_CHARGE = 70 + 190 + 250 + 210 + 160 + 115 + 80 + 52
 NARROW = (150, 260, 140, 60, 20, 5)
+OVERWRITTEN = 1 << 10
 ACCEPT_LOST = 1 << 9
 DATA_LOST = 1 << 8
 CUT = 1 << 6
@@ -304,6 +305,69 @@ class StartPointTest(unittest.TestCase):
         self.assertEqual([word >> 13 & 0xFFF for word in prediction[1:-1]],
                          [1228 - 12 * index for index in range(20)])
         self.assertEqual(prediction[-1], trailer(20, 0, DATA_LOST))
+
+
+class LapTest(unittest.TestCase):
+    # Offset 235 and width 200. Accept A (T = 1230) holds twenty hits of wire 0 and stalls on
+    # ro_ready low, and B (T = 530, window [295, 495)) takes its start points in cycle 1240
+    # behind it. Ring 5 then takes its writes, 16 cycles apart from cycle 1350, after the
+    # start points of both.
+    COMMANDS = [(10, 0x3051), (11, 0x40EB), (12, 0x3052), (13, 0x40C8)]
+
+    def waiting_event(self, writes, held):
+        """The words after A's header and twenty records."""
+        pulses = [(0, 1000 + 10 * index, NARROW) for index in range(20)]
+        if held:
+            pulses.append((5, 400, CLEAN))
+        pulses += [(5, 1350 + 16 * index, NARROW) for index in range(writes)]
+        rise = 1550 + 16 * writes
+        steps = stimulus(rise + 1500, pulses=pulses, commands=self.COMMANDS,
+                         accepts=[(1230, 1230), (1240, 530)], ready_low=[(1228, rise)])
+        prediction = words(simulate(steps))
+        self.assertEqual([word >> 13 & 0xFFF for word in prediction[1:21]],
+                         [1190 - 10 * index for index in range(20)])
+        return prediction[21:]
+
+    def test_63_writes_leave_the_start_entry(self):
+        self.assertEqual(self.waiting_event(63, held=True),
+                         [trailer(20, 0), header(530, 1), record(5, 400, CLEAN_CHARGE),
+                          trailer(1, 1)])
+
+    def test_64_writes_skip_a_held_ring(self):
+        # The ring is not read, for A (whose window it misses) as for B
+        self.assertEqual(self.waiting_event(64, held=True),
+                         [trailer(20, 0, OVERWRITTEN), header(530, 1), trailer(0, 1, OVERWRITTEN)])
+
+    def test_empty_ring_sets_no_flag(self):
+        for writes in (64, 130):
+            self.assertEqual(self.waiting_event(writes, held=False),
+                             [trailer(20, 0), header(530, 1), trailer(0, 1)])
+
+    def test_count_against_write_times(self):
+        # Writes estimated 10 cycles after their hits, each certain only 128 cycles after it.
+        # One entry before the start point of cycle 478, then 64 writes from cycle 510.
+        state = StartPointTest.ring([100] + [500 + 20 * index for index in range(64)])
+        self.assertIsNone(state.came_round(0, 478, 1767))
+        with self.assertRaises(ModelError):
+            state.came_round(0, 478, 1780)
+        self.assertTrue(state.came_round(0, 478, 1900))
+        # An empty ring is read the same whatever its count
+        state = StartPointTest.ring([500 + 20 * index for index in range(70)])
+        self.assertIsNone(state.came_round(0, 478, 3000))
+
+    def test_overwrite_under_a_stalled_scan(self):
+        # Offset 300 and width 256: twenty records on wire 0, of which the header and sixteen
+        # fill the FIFO and ro_data. The stall lasts while ring 0 takes 70 newer writes, so the
+        # seventeenth read finds its entry overwritten and the ring ends there.
+        pulses = [(0, 1000 + 12 * index, NARROW) for index in range(20)]
+        pulses += [(0, 1500 + 16 * index, NARROW) for index in range(70)]
+        commands = [(10, 0x3051), (11, 0x412C), (12, 0x3052), (13, 0x4100)]
+        steps = stimulus(4500, pulses=pulses, commands=commands, accepts=[(1300, 1300)],
+                         ready_low=[(1350, 3000)])
+        prediction = words(simulate(steps))
+        self.assertEqual([word >> 13 & 0xFFF for word in prediction[1:-1]],
+                         [1228 - 12 * index for index in range(16)])
+        self.assertEqual(prediction[-1], trailer(16, 0, OVERWRITTEN))
 
 
 class LimitTest(unittest.TestCase):

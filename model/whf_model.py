@@ -46,7 +46,8 @@ OPCODE_ECR = 2
 OPCODE_ADDRESS = 3
 OPCODE_DATA = 4
 
-FLAG_BITS = {"hits": 12, "segments": 11, "accept": 9, "lost": 8, "packet": 7, "cut": 6}
+FLAG_BITS = {"hits": 12, "segments": 11, "overwritten": 10, "accept": 9, "lost": 8, "packet": 7,
+             "cut": 6}
 TRAILER_NUMBER_MASK = 0x3F
 
 
@@ -754,18 +755,10 @@ class EpochState:
             cost = longer
         return cost
 
-    def ring_content(self, wire, event, wanted):
-        """The reads of ring ``wire`` for an event: its entries at the event's start point
-        (the ring's newest entry in the cycle the event became ready), newest first, up to the
-        entry that ends the ring or the ``wanted``-th record. Returns [(kind, write)], kind
-        "in", "newer" or "older" than the window."""
+    def start_entries(self, wire, ready):
+        """The live entries of ring ``wire`` at a start point taken in cycle ``ready``, oldest
+        first: (surely, possibly), for the writes surely before it and for those that may be."""
         ring = self.by_wire.get(wire, [])
-        ready = event.ready
-
-        def classify(write):
-            if write.time < event.start:
-                return "older"
-            return "in" if write.time < event.start + event.width else "newer"
 
         # A write comes after its record closes, and a record closes within a few cycles of
         # its time, so the writes that can be present all close before the start point.
@@ -773,11 +766,26 @@ class EpochState:
         ring = ring[:bisect.bisect_left(closes, ready + READY_SPREAD)]
         surely = [w for w in ring if w.latest < ready]
         maybe = [w for w in ring if w.estimate < ready + READY_SPREAD and ready <= w.latest]
-        scans = []
+        sets = []
         for present in (surely, surely + maybe):
             # Sweeps before the last RING_DEPTH + 1 entries cannot change the newest RING_DEPTH
             present = sorted(present, key=lambda w: w.index)[-(RING_DEPTH + 1):]
-            present = self.live_entries(present, ready)
+            sets.append(self.live_entries(present, ready))
+        return sets
+
+    def ring_content(self, wire, event, wanted):
+        """The reads of ring ``wire`` for an event: its entries at the event's start point
+        (the ring's newest entry in the cycle the event became ready), newest first, up to the
+        entry that ends the ring or the ``wanted``-th record. Returns [(kind, write)], kind
+        "in", "newer" or "older" than the window."""
+
+        def classify(write):
+            if write.time < event.start:
+                return "older"
+            return "in" if write.time < event.start + event.width else "newer"
+
+        scans = []
+        for present in self.start_entries(wire, event.ready):
             scan = []
             found = 0
             for write in reversed(present[-RING_DEPTH:]):
@@ -794,19 +802,65 @@ class EpochState:
             scans.append(scan)
         records = [[write for kind, write in scan if kind == "in"] for scan in scans]
         if records[0] != records[1]:
-            raise ModelError(f"ring {wire} content at the start point in cycle {ready} depends on "
-                             f"write timing")
+            raise ModelError(f"ring {wire} content at the start point in cycle {event.ready} "
+                             f"depends on write timing")
         return scans[1]
 
+    def writes_since(self, wire, ready, cycle):
+        """(fewest, most) writes to ring ``wire`` after the start point that an event ready
+        in cycle ``ready`` took, that are in the ring by ``cycle``."""
+        ring = self.by_wire.get(wire, [])
+        closes = self.ring_times(wire)[3]
+        margin = self.options.slack
+        fewest = most = 0
+        first = bisect.bisect_left(closes, ready - WRITE_BOUND - margin)
+        for write in ring[first:bisect.bisect_right(closes, cycle + margin)]:
+            earliest = write.estimate
+            latest = max(write.estimate, write.latest)
+            if latest >= ready and earliest <= cycle + margin:
+                most += 1
+            if (earliest > ready + READY_SPREAD + margin and latest < cycle - margin
+                    and not write.maybe_dropped):
+                fewest += 1
+        return fewest, most
+
+    def came_round(self, wire, ready, cycle):
+        """Whether ring ``wire`` has taken RING_DEPTH writes or more since the start point of an
+        event ready in cycle ``ready``, by ``cycle``, in which the scan comes to it. Returns
+        None when it has not, else whether the ring held an entry at the start point, which
+        sets ring overwritten. A ring that was empty at the start point gives None as well,
+        because it is read the same either way. A count that write timing can put on either
+        side of the depth stops the generator."""
+        fewest, most = self.writes_since(wire, ready, cycle)
+        if most < RING_DEPTH:
+            return None
+
+        # A ring empty at the start point is read the same either way
+        surely, possibly = self.start_entries(wire, ready)
+        if not possibly:
+            return None
+        if fewest < RING_DEPTH:
+            raise ModelError(f"ring {wire} may or may not have come round since the start point "
+                             f"of cycle {ready} by cycle {cycle} ({fewest} to {most} writes)")
+        held = any(not write.maybe_dropped for write in surely)
+        if held != bool(possibly):
+            raise ModelError(f"ring {wire} came round, and whether it held an entry at the start "
+                             f"point of cycle {ready} depends on write timing")
+        return held
+
     def check_overwrite(self, wire, ready, position, read_cycle):
-        """Stops the generator when writes after the start point can reach the entry at
-        ``position`` below it by read_cycle. Every entry read counts, also a newer one that is
-        skipped, because an overwrite of any of them ends the ring with its flag."""
+        """Whether writes after the start point have reached the entry at ``position`` below
+        it by read_cycle, so that the ring ends there with ring overwritten. Every entry read
+        counts, also a newer one that is skipped. Stops the generator when write timing leaves
+        it open."""
         estimates, latests, late, _ = self.ring_times(wire)
         later = (bisect.bisect_right(estimates, read_cycle) - bisect.bisect_left(latests, ready)
                  + sum(1 for w in late if w.latest < ready and w.estimate > read_cycle))
-        if later >= RING_DEPTH - position:
-            raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {read_cycle}")
+        if later < RING_DEPTH - position:
+            return False
+        if self.writes_since(wire, ready, read_cycle)[0] >= RING_DEPTH - position:
+            return True
+        raise ModelError(f"ring {wire} may be overwritten under the scan in cycle {read_cycle}")
 
     def ring_times(self, wire):
         if wire not in self.times_cache:
@@ -847,7 +901,8 @@ class Event:
 @dataclass
 class SimResult:
     taken: list             # (event ident, kind, payload)
-    trailers: dict          # event ident -> (certain flags, possible flags, count, data lost, cycle, cut)
+    trailers: dict          # event ident -> (certain flags, possible flags, count, data lost,
+                            # cycle, cut, ring overwritten)
     lost: list              # event idents lost
     finish: int             # bench cycle of the last readout activity
 
@@ -928,7 +983,7 @@ class ReadoutSim:
             if current is None and queue:
                 event = queue.popleft()
                 current = {"event": event, "waiting": True, "ring": -1, "words": deque(),
-                           "reads": deque(), "count": 0, "lost": False}
+                           "reads": deque(), "count": 0, "lost": False, "overwritten": False}
             if current is not None:
                 current, busy_until = self.advance(current, bench, busy_until, fifo, trailers, flags_pending)
 
@@ -980,14 +1035,22 @@ class ReadoutSim:
                 current["lost"] = True
                 current["ring"] = WIRE_COUNT
                 return current, busy_until
-            scan = state.ring_content(ring, event, event.limit - current["count"])
+            # A ring that came round since the start point holds nothing the event may read
+            held = state.came_round(ring, event.ready, cycle)
+            if held is None:
+                scan = state.ring_content(ring, event, event.limit - current["count"])
+            else:
+                scan = []
+                current["overwritten"] |= held
             current["reads"] = deque(scan)
             current["scan_ring"] = ring
             current["ring_start"] = cycle
             current["position"] = 0
+            current["cut_ring"] = False
             busy_until = bench + (0 if self.fast else state.read_cost(ring, cycle, len(scan)))
             if current["count"] + sum(kind == "in" for kind, _ in scan) == event.limit:
                 current["ring"] = WIRE_COUNT
+                current["cut_ring"] = True
                 busy_until += 0 if self.fast else CUT_OVERHEAD
             self.read_entries(current, state, cycle, fifo)
             return current, busy_until
@@ -997,7 +1060,8 @@ class ReadoutSim:
             certain = {kind for kind, _, _, sure in flags_pending if sure}
             possible = {kind for kind, _, _, sure in flags_pending}
             cut = current["count"] == event.limit
-            trailers[event.ident] = (certain, possible, current["count"], current["lost"], bench, cut)
+            trailers[event.ident] = (certain, possible, current["count"], current["lost"], bench,
+                                     cut, current["overwritten"])
             flags_pending.clear()
             current["words"].append((event.ident, "trailer", None))
             return current, busy_until
@@ -1008,7 +1072,8 @@ class ReadoutSim:
         return. Room counts the ro_data register in both runs, so that a stall holds the scan
         at the same entry in both. Data lost is judged up to the ring's first read, which the
         slow run places at the latest cycle its bound allows, so that an age reached between
-        the two runs' reads stops the generator."""
+        the two runs' reads stops the generator. A read whose entry writes have surely
+        reached ends the ring with ring overwritten."""
         event = current["event"]
         reads = current["reads"]
         while reads and len(fifo) + len(current["words"]) < READOUT_HELD:
@@ -1023,7 +1088,13 @@ class ReadoutSim:
                 current["ring"] = WIRE_COUNT
                 reads.clear()
                 return
-            state.check_overwrite(ring, event.ready, position, when)
+            if state.check_overwrite(ring, event.ready, position, when):
+                if current["cut_ring"]:
+                    raise ModelError(f"ring {ring} is overwritten under the scan before the cut "
+                                     f"that the model placed in it")
+                current["overwritten"] = True
+                reads.clear()
+                return
             kind, write = reads.popleft()
             current["position"] += 1
             if kind == "in":
@@ -1149,9 +1220,9 @@ def simulate(steps, options=None):
                              f"{first[where:where + 1]} or {second[where:where + 1]}")
         if other.lost != reference.lost:
             raise ModelError("lost accepts depend on the readout timing")
-        for ident, (_, _, count, lost, _, cut) in other.trailers.items():
+        for ident, (_, _, count, lost, _, cut, overwritten) in other.trailers.items():
             ref = reference.trailers.get(ident)
-            if ref is not None and (ref[2], ref[3], ref[5]) != (count, lost, cut):
+            if ref is not None and ref[2:4] + ref[5:] != (count, lost, cut, overwritten):
                 raise ModelError("an event's records depend on the readout timing")
 
     # A trailer is sent somewhere between its times in the fastest and the slowest run, and a
@@ -1186,11 +1257,13 @@ def simulate(steps, options=None):
         elif kind == "record":
             readout.append((0xFFFFFFFF, record_word(payload, event.mark)))
         else:
-            _, _, count, lost, _, cut = reference.trailers[ident]
+            _, _, count, lost, _, cut, overwritten = reference.trailers[ident]
             word = ((1 << 31) | (FRAME_WIRE << 25) | ((count & 0xFFF) << 13)
                     | (event.number & TRAILER_NUMBER_MASK))
             if lost:
                 word |= 1 << FLAG_BITS["lost"]
+            if overwritten:
+                word |= 1 << FLAG_BITS["overwritten"]
             if cut:
                 word |= 1 << FLAG_BITS["cut"]
             mask = 0xFFFFFFFF

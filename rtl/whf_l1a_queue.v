@@ -5,15 +5,24 @@
 // write pointer of that cycle as the ring's start point, so that the scan
 // never reads what was written later, and is offered from the next cycle.
 // Ready and the 2^15 age of the window start are sticky flags, judged in
-// every cycle, so that no wait is long enough to fold them.
+// every cycle, so that no wait is long enough to fold them. For each ring
+// the entry also keeps a lap state from its start point on: empty (the ring
+// held nothing at the start point), or the number of writes since that
+// moved the pointer on to entry 0 (ring_marker, registered), counted up to
+// 2. From that state and the current pointer the scan tells a ring that has
+// come round.
 module whf_l1a_queue #(
-    parameter POINT_BITS = 192
+    parameter RINGS = 32,
+    parameter PTR_BITS = 6,
+    parameter POINT_BITS = RINGS * PTR_BITS
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  scan_en,
     input  wire [17:0]           tcount,
     input  wire [POINT_BITS-1:0] ring_wptr,
+    input  wire [RINGS-1:0]      ring_marker,
+    input  wire [RINGS-1:0]      ring_empty,
     input  wire                  push,
     input  wire [11:0]           push_time,
     input  wire [11:0]           push_mark,
@@ -26,6 +35,7 @@ module whf_l1a_queue #(
     output wire                  head_ready,
     output wire                  head_aged,
     output wire [POINT_BITS-1:0] head_points,
+    output wire [2*RINGS-1:0]    head_laps,
     output wire [11:0]           head_time,
     output wire [11:0]           head_mark,
     output wire [17:0]           head_start,
@@ -70,10 +80,12 @@ wire [17:0] tcount_next = tcount + 18'd1;
 wire [WIDTH-1:0]            push_entry = {push_limit, push_time, push_mark, push_start, push_end, push_number};
 wire [DEPTH*WIDTH-1:0]      entries;
 wire [DEPTH*POINT_BITS-1:0] points;
+wire [DEPTH*2*RINGS-1:0]    lap_states;
 wire [DEPTH-1:0]            ready;
 wire [DEPTH-1:0]            aged;
 
 genvar e;
+genvar r;
 generate
     for (e = 0; e < DEPTH; e = e + 1) begin : entry
         localparam [2:0] INDEX = e;
@@ -145,8 +157,30 @@ generate
             point <= ring_wptr;
         end
 
+        // Lap states: 00, 01 and 11 for none, one and two marker writes,
+        // 10 for a ring that was empty. ring_marker comes a cycle late, so
+        // the state holds the writes up to two cycles before, and the one
+        // that ring_marker shows at the start point came before it. The scan
+        // adds the last one wherever it reads a state.
+        reg  [2*RINGS-1:0] laps;
+        wire [2*RINGS-1:0] laps_d;
+        wire [2*RINGS-1:0] laps_first;
+
+        for (r = 0; r < RINGS; r = r + 1) begin : ring
+            wire high = laps[2*r + 1];
+            wire low = laps[2*r];
+
+            assign laps_d[2*r +: 2] = {high | (ring_marker[r] & low), low | (ring_marker[r] & ~high)};
+            assign laps_first[2*r +: 2] = {ring_empty[r], 1'b0};
+        end
+
+        always @(posedge clk) begin
+            laps <= take_point ? laps_first : laps_d;
+        end
+
         assign entries[e*WIDTH +: WIDTH] = stored;
         assign points[e*POINT_BITS +: POINT_BITS] = point;
+        assign lap_states[e*2*RINGS +: 2*RINGS] = laps;
         assign ready[e] = valid & pointed;
         assign aged[e] = aged_flag;
     end
@@ -162,6 +196,7 @@ assign head_start = head[48:31];
 assign head_end = head[30:13];
 assign head_number = head[12:0];
 assign head_points = points[read_ptr*POINT_BITS +: POINT_BITS];
+assign head_laps = lap_states[read_ptr*2*RINGS +: 2*RINGS];
 assign head_ready = ready[read_ptr];
 assign head_aged = aged[read_ptr];
 

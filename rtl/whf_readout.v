@@ -36,6 +36,39 @@ module whf_readout #(
 localparam RING = 256 / (WIRES / 2);
 localparam PTR_BITS = $clog2(RING);
 localparam FILL_BITS = $clog2(RING + 1);
+localparam RINGS = 4 * WIRES;
+localparam integer RING_LAST = RING - 1;
+localparam [PTR_BITS-1:0] LAST_INDEX = RING_LAST[PTR_BITS-1:0];
+
+// Ring state for the scan, registered: a write that moved the pointer on to
+// entry 0 (marker), an empty ring, and a full ring whose last write
+// overwrote its oldest entry. Each holds the writes up to the cycle before,
+// like the pointers.
+localparam integer RING_COUNT = RING;
+localparam [FILL_BITS-1:0] FULL = RING_COUNT[FILL_BITS-1:0];
+
+reg  [RINGS-1:0] ring_marker;
+reg  [RINGS-1:0] ring_overwrote;
+wire [RINGS-1:0] ring_empty;
+
+genvar r;
+generate
+    for (r = 0; r < RINGS; r = r + 1) begin : gen_ring
+        wire [FILL_BITS-1:0] fill = ring_fill[r*FILL_BITS +: FILL_BITS];
+
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ring_marker[r] <= 1'b0;
+                ring_overwrote[r] <= 1'b0;
+            end else begin
+                ring_marker[r] <= ring_write[r] & (ring_wptr[r*PTR_BITS +: PTR_BITS] == LAST_INDEX);
+                ring_overwrote[r] <= (fill == FULL) & (ring_overwrote[r] | ring_write[r]);
+            end
+        end
+
+        assign ring_empty[r] = (fill == {FILL_BITS{1'b0}});
+    end
+endgenerate
 
 // Accept conversion
 wire        accept_valid;
@@ -75,6 +108,7 @@ wire        accept_lost;
 wire        head_ready;
 wire        head_aged;
 wire [4*WIRES*PTR_BITS-1:0] head_points;
+wire [2*RINGS-1:0] head_laps;
 wire [11:0] head_time;
 wire [11:0] head_mark;
 wire [17:0] head_start;
@@ -83,13 +117,16 @@ wire [12:0] head_number;
 wire [11:0] head_limit;
 
 whf_l1a_queue #(
-    .POINT_BITS(4 * WIRES * PTR_BITS)
+    .RINGS(RINGS),
+    .PTR_BITS(PTR_BITS)
 ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .tcount(tcount),
     .ring_wptr(ring_wptr),
+    .ring_marker(ring_marker),
+    .ring_empty(ring_empty),
     .push(accept_valid),
     .push_time(accept_time),
     .push_mark(accept_mark),
@@ -102,6 +139,7 @@ whf_l1a_queue #(
     .head_ready(head_ready),
     .head_aged(head_aged),
     .head_points(head_points),
+    .head_laps(head_laps),
     .head_time(head_time),
     .head_mark(head_mark),
     .head_start(head_start),
@@ -127,6 +165,7 @@ whf_readout_scan #(
     .head_ready(head_ready),
     .head_aged(head_aged),
     .head_points(head_points),
+    .head_laps(head_laps),
     .head_time(head_time),
     .head_mark(head_mark),
     .head_start(head_start),
@@ -139,6 +178,8 @@ whf_readout_scan #(
     .seg_dropped(seg_dropped),
     .discard(discard),
     .ring_wptr(ring_wptr),
+    .ring_marker(ring_marker),
+    .ring_overwrote(ring_overwrote),
     .ring_fill(ring_fill),
     .ring_write(ring_write),
     .rd_valid(rd_valid),

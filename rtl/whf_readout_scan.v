@@ -16,6 +16,7 @@ module whf_readout_scan #(
     input  wire                         head_ready,
     input  wire                         head_aged,
     input  wire [4*WIRES*PTR_BITS-1:0]  head_points,
+    input  wire [8*WIRES-1:0]           head_laps,
     input  wire [11:0]                  head_time,
     input  wire [11:0]                  head_mark,
     input  wire [17:0]                  head_start,
@@ -28,6 +29,8 @@ module whf_readout_scan #(
     input  wire                         seg_dropped,
     input  wire                         discard,
     input  wire [4*WIRES*PTR_BITS-1:0]  ring_wptr,
+    input  wire [4*WIRES-1:0]           ring_marker,
+    input  wire [4*WIRES-1:0]           ring_overwrote,
     input  wire [4*WIRES*FILL_BITS-1:0] ring_fill,
     input  wire [4*WIRES-1:0]           ring_write,
     output reg                          rd_valid,
@@ -105,6 +108,25 @@ always @(posedge event_gclk) begin
     event_points <= head_points;
 end
 
+// Lap states of the event's rings, kept as the queue keeps them
+reg  [2*RINGS-1:0] event_laps;
+wire [2*RINGS-1:0] laps_before = pop ? head_laps : event_laps;
+wire [2*RINGS-1:0] event_laps_d;
+
+genvar r;
+generate
+    for (r = 0; r < RINGS; r = r + 1) begin : gen_lap
+        wire high = laps_before[2*r + 1];
+        wire low = laps_before[2*r];
+
+        assign event_laps_d[2*r +: 2] = {high | (ring_marker[r] & low), low | (ring_marker[r] & ~high)};
+    end
+endgenerate
+
+always @(posedge clk) begin
+    event_laps <= event_laps_d;
+end
+
 // Data lost check on the window start. The age is judged in every cycle,
 // one cycle ahead, and kept, so that a scan held up by ro_ready cannot fold
 // it and the read requests see a register.
@@ -125,15 +147,28 @@ end
 
 // Snapshot of the ring under scan. Entries written since the start point
 // are newer than the window: the reads begin below them, at that depth.
+// That count is taken modulo the depth. After one marker write the pointer
+// has come round once it is at or past the start point, and after two in
+// any case. A ring that was empty at the start point is never read. When a
+// write has overwritten an entry that the ring held at the start point, the
+// reads go one entry past those left, so that the overwrite test flags the
+// entry that is gone unless an older result ends the ring first.
 wire [PTR_BITS-1:0]  ring_wptr_now = ring_wptr[ring_select*PTR_BITS +: PTR_BITS];
 wire [FILL_BITS-1:0] ring_fill_now = ring_fill[ring_select*FILL_BITS +: FILL_BITS];
 wire [PTR_BITS-1:0]  start_point = event_points[ring_select*PTR_BITS +: PTR_BITS];
+wire [1:0]           laps_kept = event_laps[2*ring_select +: 2];
+wire                 marker_now = ring_marker[ring_select];
+wire [1:0]           laps_now = {laps_kept[1] | (marker_now & laps_kept[0]), laps_kept[0] | (marker_now & ~laps_kept[1])};
 wire [PTR_BITS-1:0]  newest_index = (start_point == {PTR_BITS{1'b0}}) ? RING_TOP : start_point - 1'b1;
 wire [PTR_BITS:0]    written_raw = {1'b0, ring_wptr_now} - {1'b0, start_point};
 wire [PTR_BITS-1:0]  written_since = written_raw[PTR_BITS] ? written_raw[PTR_BITS-1:0] + RING_WRAP
                                                            : written_raw[PTR_BITS-1:0];
 wire [FILL_BITS-1:0] skipped = {{(FILL_BITS-PTR_BITS){1'b0}}, written_since};
-wire                 ring_held = (ring_fill_now > skipped);
+wire                 ring_was_empty = (laps_now == 2'b10);
+wire                 ring_overrun = (laps_now == 2'b11) | ((laps_now == 2'b01) & ~written_raw[PTR_BITS]);
+wire                 start_overwritten = ring_overwrote[ring_select] & (written_since != {PTR_BITS{1'b0}});
+wire [FILL_BITS-1:0] read_limit = start_overwritten ? RING_FULL + 1'b1 : ring_fill_now;
+wire                 ring_held = ~ring_was_empty & ~ring_overrun & (ring_fill_now > skipped);
 reg  [FILL_BITS-1:0] snap_fill;
 reg  [7:0]           ring_base;
 wire                 snap_gclk;
@@ -146,7 +181,7 @@ whf_clock_gate u_snap_gate (
 );
 
 always @(posedge snap_gclk) begin
-    snap_fill <= ring_fill_now;
+    snap_fill <= read_limit;
     ring_base <= ring[5:3] * RING_SIZE;
 end
 
@@ -171,7 +206,7 @@ wire result_drop = result_valid & ~record_push;
 // (kill_q): a read loaded in between is dropped on return like the others.
 reg  [PTR_BITS-1:0]  read_index;
 reg  [FILL_BITS-1:0] read_count;
-reg  [PTR_BITS-1:0]  req_k;
+reg  [FILL_BITS-1:0] req_k;
 reg  [3:0]           wait_count;
 reg                  ring_unread;
 
@@ -218,7 +253,7 @@ whf_clock_gate u_request_gate (
 always @(posedge request_gclk) begin
     rd_bank <= ring[2:0];
     rd_addr <= ring_base + {{(8-PTR_BITS){1'b0}}, read_index};
-    req_k <= read_count[PTR_BITS-1:0];
+    req_k <= read_count;
 end
 
 whf_clock_gate u_pointer_gate (
@@ -287,7 +322,7 @@ reg                 tag_over_3;
 reg                 tag_over_4;
 wire                tag_gclk;
 
-wire [FILL_BITS:0] depth_now = {1'b0, write_count} + {{(FILL_BITS+1-PTR_BITS){1'b0}}, req_k};
+wire [FILL_BITS:0] depth_now = {1'b0, write_count} + {1'b0, req_k};
 wire               write_in_grant = ring_write_q[tag_wire_1[RING_INDEX_BITS-1:0]];
 wire               overwritten_1 = (tag_depth_1 >= DEPTH_FULL)
                                  | ((tag_depth_1 == DEPTH_LAST) & (tag_recent_1 | write_in_grant))
@@ -467,7 +502,8 @@ always @(posedge clk or negedge rst_n) begin
         ring_overwritten <= 1'b0;
         data_lost <= 1'b0;
     end else begin
-        if (result_live & result_over & ~at_limit) begin
+        if ((result_live & result_over & ~at_limit)
+            | (starting & ring_overrun & ~at_limit & ~start_too_old)) begin
             ring_overwritten <= 1'b1;
         end
         if ((starting | read_stopped_old) & start_too_old & ~at_limit) begin

@@ -41,6 +41,7 @@ N3b  whf_top 1.1  ECO, sign-off   -0.173    -0.355    +0.030     0         0    
 N3c  whf_top 1.1  ECO, sign-off   -0.159    -0.254    -0.022     0         n/r  after the fourth step (no DRC)
 N3d  whf_top 1.1  ECO, sign-off   +0.0001   0         +0.019     0         0    after the fifth; port skew 0.666
 N3e  whf_top 1.1  ECO, sign-off   +0.0002   0         +0.031     0         0    final (eco6), 57,155 placed
+N4   whf_top 1.1  clock tree      -0.654    -16.8     n/r        n/r       n/r  lap states, 38,242 cells; stopped
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.

@@ -1,4 +1,4 @@
-Release 1.1: the repaired top laid out afresh (N1 to N3)
+Release 1.1: the repaired top laid out afresh (N1 to N5)
 ========================================================
 
 Release 1.1 holds the record limit and four repairs of the top's own RTL:
@@ -337,3 +337,76 @@ and clock latency, the hand-off views and their check), a clean ``make
 signoff`` from a fresh clone and ``signoff run --release``. The picture
 ``whf_top_n3_routed.png`` is this layout's GDS.
 
+
+The project's own checks on N3e
+-------------------------------
+
+After N3e's sign-off the own checks ran one by one in the development
+build. ``utilization``, ``xcheck-netlist``, ``port-skew`` and
+``bank-paths`` passed. ``bank-latency`` failed before measuring: synthesis
+merges the time base's ``tcount[0]`` with ``time_now[0]``, which starts
+at the same value and toggles with it, and keeps the second name. The
+probe now accepts either, and on N3e's final netlists gives 4 cycles of
+read latency on all eight banks (workload and conflict, ``BANK LATENCY
+PASS``).
+
+``flat-timing`` failed at ss in ``func`` on ``scan_in[6]`` into
+``u_hitfind_3/scan_in[0]``, a scan-data pin at the head of a partition's
+chain, with -0.059 ns, where sign-off gave +0.003 ns with the partition's
+view. Taken apart stage by stage:
+
+==============================================  ============  ============
+stage                                           flat          view
+==============================================  ============  ============
+reference register's late clock latency         5.420 ns      5.491 ns
+``scan_in[6]`` to the partition pin             3.477 ns      3.477 ns
+capture clock at the partition's ``clk`` pin    15.780 ns     15.776 ns
+setup at the pin                                0.342 ns      0.205 ns
+slack                                           -0.059 ns     +0.003 ns
+==============================================  ============  ============
+
+The view's setup is 0.137 ns low: ``write_timing_model`` leaves out the
+SDC's 5% derates, 0.166 ns on this pin, less 0.037 ns because the view
+comes from the flow's extraction. Every input pin of the view was low by
+0.155 to 0.165 ns at ss and 0.057 to 0.061 ns at ff, for setup and hold
+alike; outputs were right, because sign-off derates the view's arcs. The
+flat check, on its side, took its port-budget reference register from
+both levels' registers before the wires were read (mean 2.881 ns), where
+sign-off takes it from the top's own registers with the wires (5.230 ns),
+which moved every port path by about 0.07 ns. With the reference taken as
+sign-off takes it, the flat check gives -0.130 ns and agrees with sign-off
+within 0.3 ps on every path that starts and ends at the top's registers.
+The views now get a margin on every input pin's setup and hold, 0.170 ns
+at ss, 0.110 ns at tt and 0.065 ns at ff (``flow/view_margin.py``), so
+the top is closed against the derated partition, and N3e, which met
+timing against the views without it, misses setup by 0.130 ns.
+
+N4: lap states
+--------------
+
+The readout repair of the lap states (plan, section Readout start points)
+brought the top's own logic to 40,217 cells after synthesis (38,242
+without buffers and ties, against the size check's bar of 39,000). N4
+(flow of the working tree after commit d64a12d, 8 threads, with the view
+margins) reached the clock tree with -0.654 ns of setup at ss (64
+endpoints). Besides the clock gates of the input buffers, the path class
+of N1 to N3, the new lap states missed by 0.44 ns: the crossbar's write
+grant crossed the die to the queue and fanned out to 17 flops of each
+ring:
+
+::
+
+    Startpoint: u_crossbar/gen_partition[0].u_input_buffer/read_ptr[0]
+    Endpoint: u_readout/u_queue/entry[4].laps[36]
+      ...  u_crossbar/_4431_/Y (nor2_8)                       11.515
+      ...  u_readout/_516_/Y ... place12659/X (buf_12)        15.213
+      ...  u_readout/u_queue/_07737_/Y (o21ai_0)              16.486
+                                    -0.443   slack (VIOLATED)
+
+At the same time a bench of the top under load (``make bench-load``)
+found that a ring full at the start point which had taken fewer writes
+than its depth since ended its reads at the last surviving entry without
+``ring overwritten`` (review row A9). N4 was stopped after global routing
+began. The marker writes are now registered once near the crossbar, and
+each ring has a registered overwrite flag. With both, the top's own logic
+is 40,331 cells (38,366 without buffers and ties).

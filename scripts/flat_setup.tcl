@@ -38,12 +38,12 @@ link_design whf_top
 
 # Every leaf must have a Liberty cell. Only cells without signal pins (taps,
 # fill, decap) may stand as black boxes.
-set partitions 0
+set partitions {}
 set black_boxes {}
 foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst is_hierarchical]} {
         if {[get_property $inst ref_name] eq "whf_hitfind"} {
-            incr partitions
+            lappend partitions [get_full_name $inst]
         }
         continue
     }
@@ -51,29 +51,18 @@ foreach inst [get_cells -hierarchical *] {
         lappend black_boxes "[get_full_name $inst] ([get_property $inst ref_name])"
     }
 }
-if {$partitions != 4} {
-    error "whf_top holds $partitions instances of the partition's netlist, not 4"
+if {[llength $partitions] != 4} {
+    error "whf_top holds [llength $partitions] instances of the partition's netlist, not 4"
 }
 if {[llength $black_boxes]} {
     error "[llength $black_boxes] instances have no Liberty cell: [lrange $black_boxes 0 4]"
 }
 
-# Constraints, then parasitics, each read once. A second read of a
-# partition's SPEF adds its capacitance again, and a load set after the SPEF
-# is timed wrongly, so the SDC picks its reference register for the port
-# budgets before the wires are known.
-set ::env(SIGNOFF_MODE) $mode
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-    set ::clock_tree_built 1
-} elseif {$::env(FLAT_CLOCKS) ne "ideal"} {
-    error "FLAT_CLOCKS is $::env(FLAT_CLOCKS), not propagated or ideal"
-}
-read_sdc constraints/whf_top.sdc
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-    set_propagated_clock [all_clocks]
-}
-set sta_recovery_removal_checks_enabled 1
-
+# Parasitics before constraints, each read once, because a second read of a
+# partition's SPEF adds its capacitance again. The SDC measures the clock
+# arrival for its port budgets, which needs the wires. It sets its loads
+# before that first timing, and a load set after it would not be seen.
+#
 # The top's SPEF goes first: a partition's SPEF read with -path adds its side
 # of each net across the edge to the network that the top's left on the net
 # outside, while the top's would replace the partition's side
@@ -83,5 +72,35 @@ if {$top_spef ne ""} {
         read_spef -path u_hitfind_$p $partition_spef
     }
 }
-
 set parasitics [expr {$top_spef eq "" ? "none" : "$top_spef, $partition_spef"}]
+
+# Sign-off picks the reference register of the port budgets from the top's
+# own flops, with the partitions and SRAMs as macros. While the SDC is read,
+# all_registers leaves out the registers inside the partitions and the SRAMs
+# so that the SDC picks the same register.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set pins [expr {[lsearch -regexp $args {^-(data|clock|async|output)_pins$}] >= 0}]
+    lmap object [all_registers_flat {*}$args] {
+        set inst [expr {$pins ? [$object instance] : $object}]
+        if {[lindex [split [get_full_name $inst] /] 0] in $::partitions} continue
+        if {[get_property [get_property $inst liberty_cell] is_memory]} continue
+        set object
+    }
+}
+set ::env(SIGNOFF_MODE) $mode
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+} elseif {$::env(FLAT_CLOCKS) ne "ideal"} {
+    error "FLAT_CLOCKS is $::env(FLAT_CLOCKS), not propagated or ideal"
+}
+try {
+    read_sdc constraints/whf_top.sdc
+} finally {
+    rename ::sta::all_registers {}
+    rename ::sta::all_registers_flat ::sta::all_registers
+}
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+set sta_recovery_removal_checks_enabled 1

@@ -45,7 +45,8 @@ expect utilization FAIL "${checks[@]}" utilization \
     UTIL_LEVELS="whf_hitfind $bad/stand_in_hitfind.odb $bad/stand_in_hitfind.odb"
 
 expect xcheck FAIL "${checks[@]}" xcheck XCHECK_NETLIST=tests/cases/xcheck_unreset_valid.v
-expect bank-latency FAIL "${checks[@]}" bank-latency LATENCY_NETLIST=tests/cases/xcheck_unreset_valid.v
+expect bank-latency FAIL env PROBE_OUT=$bad/probe "${checks[@]}" bank-latency \
+    LATENCY_NETLIST=tests/cases/xcheck_unreset_valid.v
 
 expect scan-shift FAIL "${checks[@]}" scan-shift SCAN_NETLIST=tests/cases/scan_cut_chain.v
 sed 's/\.SCD(tie_low)/.SCD(chain5[1])/' tests/cases/scan_cut_chain.v > "$bad/scan_mended_chain.v"

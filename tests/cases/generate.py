@@ -772,8 +772,8 @@ def config():
 
 
 def readout():
-    case = Case("readout", "readout flow control, lost accepts, event numbers, data lost and the "
-                "catch-up after a stall")
+    case = Case("readout", "readout flow control, lost accepts, event numbers, data lost, the "
+                "catch-up after a stall and rings that come round while their events wait")
     case.note("readout width 64: every event of the first part holds 32 records of the even wires")
     case.note("three back-to-back events with ro_ready toggling in every cycle")
     case.note("ro_ready low while ten accepts arrive: the first event stalls in its records, eight "
@@ -851,6 +851,14 @@ def readout():
     for cycle in range(load + 600, end, 600):
         case.accept(cycle, cycle)
     case.ready(load + 6000, load + 7500, "low")
+
+    # Rings that come round while their events wait, each part after a reset
+    case.reset(end + 3000, 16)
+    lapped_parts(case)
+    case.reset(4000, 16)
+    lapstall_part(case)
+    case.reset(30250, 16)
+    overwritten_part(case)
     return case
 
 
@@ -1250,6 +1258,190 @@ def aging():
     case.write(263002, 0x052, 512)
     accept(rise + 500, start + alias + 500)
     return case
+
+
+def lapped_parts(case):
+    """Rings that come round between an event's start points and its scan, each part after a
+    reset of its own."""
+    writes = (20, 63, 64, 70, 130)
+    case.note("then five parts, each after a reset, with readout offset 235 and width 200. Twenty hits on "
+              "wire 0 in cycles 1000 to 1190, ro_ready low from cycle 1228, and accept A in cycle "
+              "1230 (T = 1230), whose window holds all twenty, so its scan waits for room. Accept "
+              "B in cycle 1240 (T = 530) reads a window that ended long ago and takes its start "
+              "points at once, while every ring but ring 0 is still empty")
+    case.note("from cycle 1350, after the start points of A and B, k rounds 16 cycles apart of "
+              "one hit on each of wires 1 to 31, neighbors 5 or 10 cycles apart, and ro_ready "
+              f"high from cycle 1550 + 16 k. The parts take k = {', '.join(map(str, writes))} "
+              "in turn, each after a reset. B is a header and a trailer with a count of 0 and no "
+              "flag for every k. For k of 64 and more the rings came round before their scan and "
+              "are not read, and a ring that came round twice sets no flag because it was empty "
+              "at the start point")
+    case.note("ten accepts 180 cycles apart from 100 cycles after ro_ready rises, each of an "
+              "empty window after the last round, so that every ring ends at its first read. "
+              "They all arrive within 1,720 cycles of the rise and none may be lost. A scan that "
+              "read the newer entries of rings that came round would spend about 2,000 cycles "
+              "on each of A and B and lose at least two of them")
+    case.note("a part after a reset, offset 1000 and width 900: 24 hits on wire 0, five on wire 3, five on "
+              "wire 4 and two on wire 10, all in the window of T = 1000. ro_ready is low from "
+              "cycle 1040 to 2600, and accepts in cycles 1050 and 1100 both read that window. "
+              "After their start points ring 3 takes 70 writes and ring 4 takes 40. Both events "
+              "send 31 records (none of ring 3) and set ring overwritten")
+    case.note("another part, offset 1000 and width 900: an event of 20 records on wire 1 stalls "
+              "on ro_ready low from cycle 590. An accept in cycle 1480 (T = 1440) reads 60 hits "
+              "on wire 0, four on wire 20 and two on wire 21, and waits behind it while ring 20 "
+              "takes 30 writes. ro_ready is high from cycle 2100 to 2160, long enough for the "
+              "first event to end and the second to begin its scan, which then waits in ring 0 "
+              "until cycle 3060. Ring 20 takes 40 more writes from cycle 2210, so it comes round "
+              "while the event is read out. The event sends 62 records (none of ring 20) and "
+              "sets ring overwritten")
+
+    for rounds in writes:
+        case.write(10, 0x051, 235)
+        case.write(12, 0x052, 200)
+        for index in range(20):
+            case.pulse(0, 1000 + 10 * index, NARROW)
+        rise = 1550 + 16 * rounds
+        case.ready(1228, rise, "low")
+        case.accept(1230, 1230)
+        case.accept(1240, 530)
+        for round_index in range(rounds):
+            for wire in range(1, WIRE_COUNT):
+                case.pulse(wire, 1350 + 16 * round_index + 5 * (wire % 3))
+
+        # Cheap accepts that must all fit behind A and B
+        for index in range(10):
+            at = rise + 100 + 180 * index
+            case.accept(at, at)
+        case.reset(rise + 5000, 16)
+
+    # Rings that held entries at the start point and came round while the events waited
+    case.write(10, 0x051, 1000)
+    case.write(12, 0x052, 900)
+    for index in range(24):
+        case.pulse(0, 200 + 12 * index, NARROW)
+    for index in range(5):
+        case.pulse(3, 300 + 20 * index, NARROW)
+        case.pulse(4, 305 + 20 * index, NARROW)
+    case.pulse(10, 320, NARROW)
+    case.pulse(10, 340, NARROW)
+    case.ready(1040, 2600, "low")
+    case.accept(1050, 1000)
+    case.accept(1100, 1000)
+    for index in range(70):
+        case.pulse(3, 1200 + 16 * index, NARROW)
+    for index in range(40):
+        case.pulse(4, 1205 + 16 * index, NARROW)
+    case.reset(3200, 16)
+
+    # A ring that comes round partly while its event waits and partly while it is read out
+    case.write(10, 0x051, 1000)
+    case.write(12, 0x052, 900)
+    for index in range(20):
+        case.pulse(1, 100 + 12 * index, NARROW)
+    case.ready(590, 2100, "low")
+    case.accept(600, 500)
+    for index in range(60):
+        case.pulse(0, 620 + 12 * index, NARROW)
+    for index in range(4):
+        case.pulse(20, 700 + 25 * index, NARROW)
+    case.pulse(21, 720, NARROW)
+    case.pulse(21, 760, NARROW)
+    case.accept(1480, 1440)
+    for index in range(30):
+        case.pulse(20, 1520 + 16 * index, NARROW)
+    case.ready(2160, 3060, "low")
+    for index in range(40):
+        case.pulse(20, 2210 + 16 * index, NARROW)
+
+
+def lapstall_part(case):
+    """A stall under steady load long enough that every waiting event's rings come round."""
+    # The stall begins once the slowest readout that the model allows has finished the event
+    # before it, and lasts until every waiting event surely finds its rings come round.
+    stall = (6750, 20250)
+    case.note("a last part after a reset, offset and width 100. From cycle 82 every wire gets a clean hit every 128 cycles, "
+              "wire w at phase 16 (3 w mod 8) + 4 (w / 8), which makes 0.25 hits a cycle, keeps "
+              "neighbor hits 48 cycles or more apart and the four wires of one bank 4 cycles "
+              "apart, so that no lookup finds a partner for both ports of its bank and the "
+              "slowest readout that the model allows keeps up. From cycle 682 an accept every "
+              "600 cycles, whose T reads as its own cycle, reads the 100 cycles before it")
+    case.note(f"ro_ready low from cycle {stall[0]:,} to {stall[1]:,}. The event that "
+              "became ready in cycle 6,810 stalls after 16 records, eight accepts wait and the "
+              "later ones are lost. When ro_ready rises, the stalled event's next entry has been "
+              "overwritten and its other rings have come round, and so have the rings of every "
+              "waiting event, so each of those ends with ring overwritten and the waiting ones "
+              "send no record")
+    case.note(f"the queue then drains at once: no accept is lost after the stall up to cycle "
+              f"{stall[1] + 8000:,}, and every event sends the hits of its window")
+    end = stall[1] + 8000
+    case.write(10, 0x051, 100)
+    case.write(12, 0x052, 100)
+    for wire in range(WIRE_COUNT):
+        phase = 16 * (3 * wire % 8) + 4 * (wire // 8)
+        for cycle in range(82 + phase, end - 300, 128):
+            case.pulse(wire, cycle)
+    for cycle in range(682, end, 600):
+        case.accept(cycle, cycle)
+    case.ready(stall[0], stall[1], "low")
+
+
+def overwritten_part(case):
+    """Rings overwritten below an event's start point while the event waits, and rings whose
+    writes since stop short of it, in two parts after a reset each."""
+    case.note("a part after a reset, offset and width 1000: 64 hits on wire 5 from cycle 150, "
+              "12 cycles apart, so that its ring is full, and 20 hits on wire 0 from cycle 920. "
+              "ro_ready is low from cycle 1200 to 2100. Accept C in cycle 1120 (T = 1120) reads "
+              "all of them. Offset and width then go to 500, and accept D in cycle 1150 "
+              "(T = 1120) reads the 24 newest hits of wire 5 and those of wire 0. Both take "
+              "their start points in cycle 1248, and C stalls in ring 0")
+    case.note("ring 5 then takes 20 writes from cycle 1350, which overwrite the 20 oldest "
+              "entries that it held at the start point. C sends 20 records of ring 0 and the "
+              "44 that are left in ring 5, whose next entry is gone, so its trailer sets ring "
+              "overwritten. D's window ends at an older entry that survived, so D sends 44 "
+              "records and no flag")
+    case.note("another part after a reset: 40 hits on wire 21 from cycle 150 and 40 on wire 12 "
+              "from cycle 700, 12 cycles apart, and 20 on wire 0 from cycle 1200. Accept E in "
+              "cycle 1400 (T = 1400, offset and width 740) reads wires 0 and 12, and accept F "
+              "in cycle 1430 (T = 1400, offset and width 1300) reads all three. ro_ready is low "
+              "from cycle 1450 to 2400, and E stalls in ring 0")
+    case.note("from cycle 1600, after the start points, ring 12 takes 24 writes, which fill it "
+              "exactly, and ring 21 takes 25, one more than its free entries. E sends all 40 "
+              "records of ring 12 and no flag. F sends those, the 39 records left in ring 21 "
+              "and ring overwritten")
+
+    # A full ring, overwritten below the start point
+    case.write(10, 0x051, 1000)
+    case.write(12, 0x052, 1000)
+    for index in range(64):
+        case.pulse(5, 150 + 12 * index, NARROW)
+    for index in range(20):
+        case.pulse(0, 920 + 9 * index, NARROW)
+    case.accept(1120, 1120)
+    case.write(1130, 0x051, 500)
+    case.write(1132, 0x052, 500)
+    case.accept(1150, 1120)
+    case.ready(1200, 2100, "low")
+    for index in range(20):
+        case.pulse(5, 1350 + 16 * index, NARROW)
+    case.reset(3500, 16)
+
+    # Rings of 40 entries that take 24 and 25 writes
+    case.write(10, 0x051, 740)
+    case.write(12, 0x052, 740)
+    for index in range(40):
+        case.pulse(21, 150 + 12 * index, NARROW)
+        case.pulse(12, 700 + 12 * index, NARROW)
+    for index in range(20):
+        case.pulse(0, 1200 + 9 * index, NARROW)
+    case.accept(1400, 1400)
+    case.write(1410, 0x051, 1300)
+    case.write(1412, 0x052, 1300)
+    case.accept(1430, 1400)
+    case.ready(1450, 2400, "low")
+    for index in range(24):
+        case.pulse(12, 1600 + 16 * index, NARROW)
+    for index in range(25):
+        case.pulse(21, 1605 + 16 * index, NARROW)
 
 
 CASES = [nocontention, workload, pileup, pedestal, times, quiet, config, readout, reset, conflict,

@@ -14,28 +14,50 @@ import shutil
 import sys
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*sky130_fd_sc_hd__\w+\s+\\(\S+)\s*\(", re.M)
+CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+YOSYS_SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+
+# time_now is tcount - 1 and resets to 0xffe, so bit 0 of both starts at 0
+# and toggles every cycle. Synthesis merges the two flops and keeps either
+# name (time_now[0] in release 1.1's netlists), so either one serves.
+TWINS = {
+    "u_timebase/tcount[0]": ["u_timebase/time_now[0]"],
+}
+
+
+def flat_registers(text):
+    registers = {}
+    for _, instance, pins in CELL.findall(text):
+        if ".Q(" in pins and ".CLK(" in pins:
+            instance = instance.lstrip("\\")
+            registers.setdefault(YOSYS_SUFFIX.sub("", instance), []).append(instance)
+    return registers
 
 
 def main(netlist, output):
     text = Path(netlist).read_text()
+    if not re.search(r"^\s*module\s+whf_top\b", text, re.M):
+        sys.exit(f"probe names: no module whf_top in {netlist}")
     if re.search(r"^\s*module\s+whf_bank\b", text, re.M):
         shutil.copy(Path(__file__).with_name("names_hier.vh"), output)
         print(f"probe names: module ports ({netlist} keeps the hierarchy)")
         return
 
-    registers = {}
-    for name in INSTANCE.findall(text):
-        match = re.match(r"^(.*?)\$_", name)
-        if match:
-            registers[match.group(1)] = name
+    registers = flat_registers(text)
     missing = []
+    stand_ins = {}
 
     def q(register):
-        if register not in registers:
+        for name in [register] + TWINS.get(register, []):
+            if name in registers:
+                if len(registers[name]) > 1:
+                    sys.exit(f"probe names: {name} names {len(registers[name])} registers in {netlist}")
+                if name != register:
+                    stand_ins[register] = name
+                return f"dut.\\{registers[name][0]} .Q"
+        if register not in missing:
             missing.append(register)
-            return "1'bx"
-        return f"dut.\\{registers[register]} .Q"
+        return "1'bx"
 
     def bits(register, high, low):
         return "{" + ", ".join(q(f"{register}[{bit}]") for bit in range(high, low - 1, -1)) + "}"
@@ -71,10 +93,15 @@ def main(netlist, output):
             f"assign write_seen[{bank}] = {q(prefix + '/port0_write_q')};",
             f"assign write_time_seen[{18 * bank + 17}:{18 * bank}] = {bits(prefix + '/port0_data_q', 30, 13)};",
         ]
+
     if missing:
-        sys.exit(f"probe names: {len(missing)} registers not found in {netlist}, e.g. {', '.join(missing[:4])}")
+        shown = "\n    ".join(missing[:20])
+        more = f"\n    and {len(missing) - 20} more" if len(missing) > 20 else ""
+        sys.exit(f"probe names: {len(missing)} registers not found in {netlist}:\n    {shown}{more}")
     Path(output).write_text("\n".join(lines) + "\n")
     print(f"probe names: register outputs of the flat netlist {netlist}")
+    for register, name in sorted(stand_ins.items()):
+        print(f"probe names: {register} read from its twin {registers[name][0]}")
 
 
 if __name__ == "__main__":

@@ -4,15 +4,16 @@
 # PROBE_ARGS adds plusargs, e.g. PROBE_ARGS=+expect_latency=5 to see it fail.
 # NETLIST="top.v partition.v" runs a gate-level netlist of both levels instead
 # of the RTL, in Icarus, with its output under build/probe/netlist.
+# PROBE_OUT moves the output from build/probe.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/probe
+out=${PROBE_OUT:-build/probe}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 if [ -n "${NETLIST:-}" ]; then
-    out=build/probe/netlist
+    out=$out/netlist
     mkdir -p "$out"
     read -r -a netlists <<< "$NETLIST"
     for file in "${netlists[@]}"; do
