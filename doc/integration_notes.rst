@@ -36,14 +36,15 @@ README and in the run record of N3.
 
 Release 1.1's RTL adds a lap state and an overwrite flag for each ring to
 the readout (Platte-WHF plan, section Readout start points), and its top
-is being laid out again from that RTL (run N5). The top laid out from the
+was laid out again from that RTL (run N5), which after its ECO steps still
+misses setup by 0.326 ns and hold by 0.041 ns in the flow's report. The top laid out from the
 RTL before them (run N3e) gave SIGNOFF PASS in the development build, but
 it is not a layout of release 1.1's RTL, and the project's own flat timing
 check found that it misses setup by 0.130 ns at ss on the path from
 ``scan_in[6]`` into partition 3, because the partition's timing views left
 out the 5% derates on their input pins. The views now carry that margin
 (up to 0.17 ns at ss), so the top is closed against it. Open at this
-hand-over: N5's sign-off, the project's own checks on it (flat timing, bank
+hand-over: N5's timing closure and sign-off, the project's own checks on it (flat timing, bank
 paths, port skew, the reset X-check of the netlist, scan shift, bank and
 clock latency), its hand-off views and their check, and a clean build of
 release 1.1 from a fresh clone (Platte-WHF, section What is closed and

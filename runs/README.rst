@@ -42,6 +42,7 @@ N3c  whf_top 1.1  ECO, sign-off   -0.159    -0.254    -0.022     0         n/r  
 N3d  whf_top 1.1  ECO, sign-off   +0.0001   0         +0.019     0         0    after the fifth; port skew 0.666
 N3e  whf_top 1.1  ECO, sign-off   +0.0002   0         +0.031     0         0    final (eco6), 57,155 placed
 N4   whf_top 1.1  clock tree      -0.654    -16.8     n/r        n/r       n/r  lap states, 38,242 cells; stopped
+N5   whf_top 1.1  ECO, timing     -0.326    n/r       -0.041     0         n/r  eco6, flow's report; not signed off
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.

@@ -410,3 +410,43 @@ than its depth since ended its reads at the last surviving entry without
 began. The marker writes are now registered once near the crossbar, and
 each ring has a registered overwrite flag. With both, the top's own logic
 is 40,331 cells (38,366 without buffers and ties).
+
+N5: the layout of release 1.1's RTL
+-----------------------------------
+
+N5 is the flow of commit 041f440 (8 threads) on the RTL with lap states,
+registered marker writes and overwrite flags, with the partition views'
+margins. The partition itself is P4's, and its own sign-off passed again
+with the bench of this RTL (``make signoff-hitfind SIGNOFF_ARGS=--record``,
+SIGNOFF PASS whf_hitfind, 28 checks passed). The top's stages gave, in the
+flow's own reports at ss (the last column on sign-off's kind of
+extraction of the layout before it):
+
+==================  ===========  ==========  ==============================
+stage               setup (ns)   hold (ns)   notes
+==================  ===========  ==========  ==============================
+clock tree          +0.008       +0.050      after the tree's repair
+global route        -0.101       +0.015      0 overflow
+route, final        -0.695       -0.072      0 router violations, 110,032 cells
+``eco``             -0.934       -0.066      489 cells changed
+``eco2``            -0.659       -0.051      -1.16 ns with sign-off's extraction
+``eco3``            -0.320       -0.073      171 clock buffers, 31 repeaters
+``eco4``             -0.327       -0.041      the third step again
+``eco5``, ``eco6``   -0.326       -0.041      6 setup and 23 hold endpoints
+==================  ===========  ==========  ==============================
+
+With sign-off's extraction after ``eco2`` the worst endpoints were the
+registered marker writes (``u_readout/ring_marker[10]``, -1.16 ns), which
+the placer put near the queue that they feed, so the crossbar's write
+grant still crosses the die before them, then the segment builder's
+``s_row`` registers, the clock gates of the input buffers and their clones
+(the class of N1 to N3), bank addresses and ring fill counts. The third
+step gave the marker registers 2 to 7 clock buffers each (they launch with
+more than 5 ns to spare) and left five gate clones, which launch with less
+than the buffers would take. The fourth to sixth steps changed little:
+the last layout (``eco6``, 111,205 cells) misses setup by 0.326 ns and
+hold by 0.041 ns in the flow's report. Its sign-off was not run in this
+session, nor the project's own checks on it. The clock gate enables of
+the input buffers, which launch with too little room for useful skew,
+and the hold endpoints that the steps' repairs leave are what remains to
+be closed.
