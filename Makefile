@@ -41,7 +41,8 @@ TOP_FLOW = $(COMMON_FLOW) flow/whf_top/config.mk
 KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top eco5-top do-eco5-top eco6-top do-eco6-top
+.PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top eco5-top do-eco5-top eco6-top do-eco6-top \
+    eco7-top do-eco7-top eco8-top do-eco8-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -270,9 +271,8 @@ do-eco5-top:
 	$(call eco_pass,eco5,eco5.tcl,5_9_eco5,ECO_BASE=$(PROJECT)/$(TOP_ECO4) ECO_RC=$(PROJECT)/$(TOP_RC5) CORNERS="slow typ fast")
 	$(TOP_ORFS) FLOW_VARIANT=eco5 do-6_report do-gds
 
-# The last ECO (flow/eco6.tcl) on the fifth step's layout and its own
-# extraction: port registers come back near the mean clock arrival. Its
-# variant is the top's final layout.
+# The sixth ECO (flow/eco6.tcl) on the fifth step's layout and its own
+# extraction: port registers come back near the mean clock arrival.
 TOP_ECO6 = $(TOP)/orfs/results/sky130hd/whf_top/eco6
 TOP_RC6 = $(TOP)/eco6_rc
 include flow/whf_top/eco6.mk
@@ -288,6 +288,40 @@ do-eco6-top:
 	$(call eco_pass,eco6,eco6.tcl,5_10_eco6,ECO_BASE=$(PROJECT)/$(TOP_ECO5) ECO_RC=$(PROJECT)/$(TOP_RC6) \
 	    CORNERS="slow typ fast" ECO6_PORT_SKEW=$(ECO6_PORT_SKEW) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP))
 	$(TOP_ORFS) FLOW_VARIANT=eco6 do-6_report do-gds
+
+# The seventh ECO (flow/eco7.tcl) on the sixth step's layout: clock nets
+# that a data buffer drives are split among clock buffers near their sinks
+TOP_ECO7 = $(TOP)/orfs/results/sky130hd/whf_top/eco7
+include flow/whf_top/eco7.mk
+eco7-top: eco6-top
+	$(STAGE) $(TOP)/eco7.sha256 $(TOP_ECO7)/6_1_fill.odb $(TOP)/eco6.sha256 flow/eco7.tcl flow/eco_route.tcl \
+	    flow/padding.tcl flow/whf_top/eco7.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco7-top
+
+do-eco7-top:
+	rm -rf $(TOP_ECO7)
+	mkdir -p $(TOP_ECO7)
+	$(call eco_pass,eco7,eco7.tcl,5_11_eco7,ECO_BASE=$(PROJECT)/$(TOP_ECO6) ECO7_GROUP_RADIUS=$(ECO7_GROUP_RADIUS))
+
+# The third ECO's script once more, as an eighth step, on the seventh's
+# layout and its own extraction: the split clock nets' sinks come earlier,
+# and paths into them get useful skew, hold is repaired at ff. Its variant
+# is the top's final layout.
+TOP_ECO8 = $(TOP)/orfs/results/sky130hd/whf_top/eco8
+TOP_RC8 = $(TOP)/eco8_rc
+eco8-top: eco7-top
+	$(STAGE) $(TOP)/eco8.sha256 $(TOP_ECO8)/6_final.gds $(TOP)/eco7.sha256 flow/eco3.tcl flow/eco_route.tcl \
+	    flow/extract.tcl flow/padding.tcl flow/whf_top/eco3.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco8-top
+
+do-eco8-top:
+	rm -rf $(TOP_ECO8) $(TOP_RC8)
+	mkdir -p $(TOP_ECO8) $(TOP_RC8)
+	$(call extract_corners,$(TOP_ECO7)/6_1_fill.odb,$(TOP_RC8),max:ss nom:tt min:ff)
+	$(call eco_pass,eco8,eco3.tcl,5_12_eco8,ECO_BASE=$(PROJECT)/$(TOP_ECO7) ECO_RC=$(PROJECT)/$(TOP_RC8) \
+	    CORNERS="slow typ fast" ECO3_SETUP_TARGET=$(ECO3_SETUP_TARGET) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP) \
+	    ECO3_SLEW_LIMIT=$(ECO3_SLEW_LIMIT) ECO3_SEGMENT=$(ECO3_SEGMENT) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW))
+	$(TOP_ORFS) FLOW_VARIANT=eco8 do-6_report do-gds
 
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off
 # runs, the hand-off views and the project's own checks. Up to three steps
@@ -339,14 +373,14 @@ $(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
 
 flow-hitfind: abstract-hitfind
-flow-top: eco6-top
+flow-top: eco8-top
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-top: eco6-top
+signoff-top: eco8-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
@@ -462,9 +496,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco6-top
+pictures-routed: final-hitfind eco8-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO6)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO8)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png
