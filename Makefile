@@ -42,7 +42,7 @@ KIT = $(BUILD)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
 .PHONY: eco-top do-eco-top eco2-top do-eco2-top eco3-top do-eco3-top eco4-top do-eco4-top eco5-top do-eco5-top eco6-top do-eco6-top \
-    eco7-top do-eco7-top eco8-top do-eco8-top
+    eco7-top do-eco7-top eco8-top do-eco8-top eco9-top do-eco9-top
 .PHONY: all place synth-hitfind floorplan-hitfind gp-hitfind place-hitfind cts-hitfind grt-hitfind route-hitfind \
     final-hitfind abstract-hitfind synth-top floorplan-top place-top cts-top grt-top route-top final-top kit \
     ci-flow early check-floorplan pictures timing
@@ -305,8 +305,7 @@ do-eco7-top:
 
 # The third ECO's script once more, as an eighth step, on the seventh's
 # layout and its own extraction: the split clock nets' sinks come earlier,
-# and paths into them get useful skew, hold is repaired at ff. Its variant
-# is the top's final layout.
+# and paths into them get useful skew, hold is repaired at ff.
 TOP_ECO8 = $(TOP)/orfs/results/sky130hd/whf_top/eco8
 TOP_RC8 = $(TOP)/eco8_rc
 eco8-top: eco7-top
@@ -322,6 +321,26 @@ do-eco8-top:
 	    CORNERS="slow typ fast" ECO3_SETUP_TARGET=$(ECO3_SETUP_TARGET) ECO3_DELAY_STEP=$(ECO3_DELAY_STEP) \
 	    ECO3_SLEW_LIMIT=$(ECO3_SLEW_LIMIT) ECO3_SEGMENT=$(ECO3_SEGMENT) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW))
 	$(TOP_ORFS) FLOW_VARIANT=eco8 do-6_report do-gds
+
+# The ninth ECO (flow/eco9.tcl) on the eighth step's layout and its own
+# extraction: hold margin on the top's registers that the partitions'
+# outputs feed, for the difference between the partition's views and flat
+# timing. Its variant is the top's final layout.
+TOP_ECO9 = $(TOP)/orfs/results/sky130hd/whf_top/eco9
+TOP_RC9 = $(TOP)/eco9_rc
+include flow/whf_top/eco9.mk
+eco9-top: eco8-top
+	$(STAGE) $(TOP)/eco9.sha256 $(TOP_ECO9)/6_final.gds $(TOP)/eco8.sha256 flow/eco9.tcl flow/eco_route.tcl \
+	    flow/extract.tcl flow/padding.tcl flow/whf_top/eco9.mk $(TOP_FLOW) -- \
+	    $(MAKE) --no-print-directory do-eco9-top
+
+do-eco9-top:
+	rm -rf $(TOP_ECO9) $(TOP_RC9)
+	mkdir -p $(TOP_ECO9) $(TOP_RC9)
+	$(call extract_corners,$(TOP_ECO8)/6_1_fill.odb,$(TOP_RC9),max:ss nom:tt min:ff)
+	$(call eco_pass,eco9,eco9.tcl,5_13_eco9,ECO_BASE=$(PROJECT)/$(TOP_ECO8) ECO_RC=$(PROJECT)/$(TOP_RC9) \
+	    CORNERS="slow typ fast" ECO9_VIEW_HOLD_MARGIN=$(ECO9_VIEW_HOLD_MARGIN))
+	$(TOP_ORFS) FLOW_VARIANT=eco9 do-6_report do-gds
 
 # Sign-off from the sources: every stage to GDS with both ECOs, the sign-off
 # runs, the hand-off views and the project's own checks. Up to three steps
@@ -373,14 +392,14 @@ $(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
 
 flow-hitfind: abstract-hitfind
-flow-top: eco8-top
+flow-top: eco9-top
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff-hitfind: final-hitfind
 	signoff run signoff/whf_hitfind.toml --out $(BUILD)/signoff/whf_hitfind -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-top: eco8-top
+signoff-top: eco9-top
 	signoff run signoff/whf_top.toml --out $(BUILD)/signoff/whf_top -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Clock insertion delay and skew of the top's sink groups on the sign-off
@@ -496,9 +515,9 @@ timing: place-hitfind place-top
 # Pictures of the routed levels from their GDS (build/<level>/routed.png) and
 # the top's global-route congestion map (build/whf_top/congestion.png)
 .PHONY: pictures-routed congestion-top
-pictures-routed: final-hitfind eco8-top
+pictures-routed: final-hitfind eco9-top
 	klayout -zz -r flow/layout_picture.py -rd gds=$(HF_RESULTS)/6_final.gds -rd png=$(HF)/routed.png -rd width=1000
-	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO8)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(TOP_ECO9)/6_final.gds -rd png=$(TOP)/routed.png -rd width=1200
 
 congestion-top: grt-top
 	rm -f $(TOP)/congestion.png

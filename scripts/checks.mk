@@ -14,7 +14,7 @@ CHECK_TOP_RESULTS = $(BUILD)/whf_top/orfs/results/sky130hd/whf_top/base
 
 # Latest database of a level, and the latest one with a clock tree; the
 # top's timing ECO writes a variant of its own
-CHECK_TOP_ECO = $(BUILD)/whf_top/orfs/results/sky130hd/whf_top/eco8
+CHECK_TOP_ECO = $(BUILD)/whf_top/orfs/results/sky130hd/whf_top/eco9
 latest_odb = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 4_cts.odb 3_place.odb)))
 tree_odb = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 4_cts.odb)))
 

@@ -1,7 +1,7 @@
 # Longest top-level wires at the partition pins, against the port budgets' wire allowance
 
 set odb [expr {[info exists ::env(LONGEST_ODB)] ? $::env(LONGEST_ODB) \
-    : "build/whf_top/orfs/results/sky130hd/whf_top/eco8/6_final.odb"}]
+    : "build/whf_top/orfs/results/sky130hd/whf_top/eco9/6_final.odb"}]
 set spef [expr {[info exists ::env(LONGEST_SPEF)] ? $::env(LONGEST_SPEF) : "[file rootname $odb].spef"}]
 set partition_lib [expr {[info exists ::env(LONGEST_PARTITION_LIB)] ? $::env(LONGEST_PARTITION_LIB) \
     : "build/whf_hitfind/whf_hitfind_slow.lib"}]
