@@ -41,33 +41,62 @@ proc eco9_report {title} {
 }
 eco9_report "before the edits"
 
-# Registers whose data inputs the partitions' outputs reach
-set partition_outputs {}
+# Registers whose data inputs the partitions' outputs reach, through the
+# top's logic: a cell with a clock pin (register, latch with CLK, clock
+# gate) or a macro ends the search
+set front {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "whf_hitfind"} {
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
-            lappend partition_outputs $pin
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend front [$iterm getNet]
+            }
         }
     }
 }
-if {![llength $partition_outputs]} {
-    error "eco9.tcl: no output pin of a whf_hitfind instance found"
+if {![llength $front]} {
+    error "eco9.tcl: no connected output of a whf_hitfind instance found"
 }
+set outputs [llength $front]
 set clock_pins [dict create]
-foreach end [all_fanout -from $partition_outputs -endpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $end]
-    if {$cell eq ""} continue
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
-    if {$clock_pin ne "" && ![get_property $cell is_hierarchical]} {
-        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+set seen [dict create]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set clock [$master findMTerm CLK]
+            if {$clock ne "NULL"} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    dict set clock_pins [$inst getName]/CLK 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
     }
+    set front $next
 }
 # On top of the constraints' hold uncertainty of 0.05 ns
 set margin $::env(ECO9_VIEW_HOLD_MARGIN)
-dict for {name clock_pin} $clock_pins {
-    set_clock_uncertainty -hold [expr {0.05 + $margin}] $clock_pin
+# Database names carry their brackets escaped, as a pattern needs them
+dict for {name -} $clock_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco9.tcl: clock pin $name is not found in the timing graph"
+    }
+    set_clock_uncertainty -hold [expr {0.05 + $margin}] $pin
 }
-puts "eco9: [llength $partition_outputs] partition outputs reach [dict size $clock_pins] top registers,\
+puts "eco9: $outputs partition output nets reach [dict size $clock_pins] top registers,\
     each timed with $margin ns more hold uncertainty"
 eco9_report "with the margin"
 
