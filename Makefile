@@ -350,7 +350,7 @@ do-eco9-top:
 # build/signoff-steps, and the closing line counts the steps.
 SIGNOFF_STEPS = flow-hitfind flow-top signoff-hitfind signoff-top handoff-check \
     pin-table-check routed-bad-inputs flat-timing bank-paths xcheck xcheck-netlist scan-shift port-skew \
-    utilization bank-latency clock-latency
+    utilization bank-latency clock-latency bench-load-netlist
 SIGNOFF_LOG = $(BUILD)/signoff-steps
 step_status = $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .status,$(1)))
 .PHONY: signoff signoff-hitfind signoff-top flow-hitfind flow-top
@@ -386,8 +386,8 @@ $(SIGNOFF_LOG)/%.status:
 $(call step_status,flow-top signoff-hitfind pin-table-check): $(call step_status,flow-hitfind)
 $(call step_status,utilization): $(call step_status,flow-top)
 $(call step_status,signoff-top): $(call step_status,flow-top signoff-hitfind)
-$(call step_status,flat-timing bank-paths xcheck-netlist scan-shift port-skew bank-latency clock-latency): \
-    $(call step_status,signoff-top)
+$(call step_status,flat-timing bank-paths xcheck-netlist scan-shift port-skew bank-latency clock-latency \
+    bench-load-netlist): $(call step_status,signoff-top)
 $(call step_status,handoff-check): $(call step_status,signoff-top)
 $(call step_status,routed-bad-inputs): $(call step_status,handoff-check)
 
@@ -535,7 +535,7 @@ route-probe: place-hitfind place-top
 	    $(TOP)/orfs/logs/sky130hd/whf_top/base/route_probe.log
 
 # Reference model, cases, bench and probe
-.PHONY: model-test cases cases-check harness-check bench bench-wires bench-load probe
+.PHONY: model-test cases cases-check harness-check bench bench-wires bench-load bench-load-netlist probe
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -564,6 +564,11 @@ bench-wires:
 # The top at WIRES = 8 and 10 under a steady load with one long readout stall
 bench-load:
 	BENCH_OUT=$(BUILD)/bench_load tb/run_load.sh
+
+# The load bench on the netlists of both levels' sign-off layouts (WIRES = 8)
+bench-load-netlist:
+	LOAD_NETLIST="$(BUILD)/signoff/whf_top/layout/final.v $(BUILD)/signoff/whf_hitfind/layout/final.v" \
+	    BENCH_OUT=$(BUILD)/bench_load_netlist tb/run_load.sh
 
 probe:
 	tests/probe/run.sh workload conflict

@@ -20,8 +20,9 @@ event's scan starts each ring where it stood when the event became ready,
 ages that an 18-bit difference would fold are kept as flags, and the
 partitions take ``WIRES`` from the top (interface specification, sections
 Time base and marks and Level-1 accepts and readout). Its top was laid out
-afresh (run N3 of the run records) on release 1.0's outline, pin places,
-partition views, SRAM places and flow, and the partitions are unchanged.
+afresh (run N5 of the run records) on release 1.0's outline, pin places,
+SRAM places and flow, with the partitions' views given a margin, and the
+partitions are unchanged.
 Three things change at the block's edge. Configuration register 0x053
 holds the limit (reset value 4095, which cuts no event). The trailer word
 carries the cut flag in bit 6 and the event number's low 6 bits in
@@ -32,23 +33,23 @@ cycle after ``tcount`` has passed its window end by 128 cycles.
 
 The figures in these notes marked T8 are release 1.0's. Release 1.1's
 figures, and the comparison of both releases, are in the Platte-WHF
-README and in the run record of N3.
+README and in the run record of N3 to N5.
 
 Release 1.1's RTL adds a lap state and an overwrite flag for each ring to
 the readout (Platte-WHF plan, section Readout start points), and its top
-was laid out again from that RTL (run N5), which after its ECO steps still
-misses setup by 0.326 ns and hold by 0.041 ns in the flow's report. The top laid out from the
-RTL before them (run N3e) gave SIGNOFF PASS in the development build, but
-it is not a layout of release 1.1's RTL, and the project's own flat timing
-check found that it misses setup by 0.130 ns at ss on the path from
-``scan_in[6]`` into partition 3, because the partition's timing views left
-out the 5% derates on their input pins. The views now carry that margin
-(up to 0.17 ns at ss), so the top is closed against it. Open at this
-hand-over: N5's timing closure and sign-off, the project's own checks on it (flat timing, bank
-paths, port skew, the reset X-check of the netlist, scan shift, bank and
-clock latency), its hand-off views and their check, and a clean build of
-release 1.1 from a fresh clone (Platte-WHF, section What is closed and
-what is open). The clock figures below are T8's.
+was laid out again from that RTL (run N5). After ten ECO steps on the
+routed database, N5 gave SIGNOFF PASS in the development build, with
+setup +0.106 ns at ss and hold +0.030 ns, and the project's own checks
+passed on it, flat timing of both levels among them (+0.137 ns setup at
+ss, +0.030 ns hold at ff). The partitions' timing views carry a margin on
+their input pins for the 5% derates that the view writer leaves out (up
+to 0.17 ns at ss), and the top's registers behind the partitions' outputs
+were repaired with 0.06 ns of extra hold margin, since flat timing gave
+those paths up to 0.043 ns less hold slack than the fast view. Open at
+this hand-over: a clean build of release 1.1 from a fresh clone, its
+release check and tag (Platte-WHF, section What is closed and what is
+open). The hand-off views in ``build/handoff`` come from N5. The clock
+figures below are T8's; N5's mean clock arrival is 5.095, 2.830, 1.843 ns at ss, tt and ff.
 
 Clock
 -----

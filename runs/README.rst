@@ -42,7 +42,10 @@ N3c  whf_top 1.1  ECO, sign-off   -0.159    -0.254    -0.022     0         n/r  
 N3d  whf_top 1.1  ECO, sign-off   +0.0001   0         +0.019     0         0    after the fifth; port skew 0.666
 N3e  whf_top 1.1  ECO, sign-off   +0.0002   0         +0.031     0         0    final (eco6), 57,155 placed
 N4   whf_top 1.1  clock tree      -0.654    -16.8     n/r        n/r       n/r  lap states, 38,242 cells; stopped
-N5   whf_top 1.1  ECO, timing     -0.326    n/r       -0.041     0         n/r  eco6, flow's report; not signed off
+N5   whf_top 1.1  ECO, timing     -0.326    n/r       -0.041     0         n/r  eco6, flow's report
+N5a  whf_top 1.1  ECO, sign-off   -0.633    -2.957    +0.030     0         0    eco6; clock slew 1.684 ns at ss
+N5b  whf_top 1.1  ECO, sign-off   +0.105    0         +0.030     0         0    eco8; flat hold -0.013 ns at ff
+N5c  whf_top 1.1  ECO, sign-off   +0.106    0         +0.030     0         0    final (eco9), 64,115 placed
 ===  ===========  ==============  ========  ========  =========  ========  ===  ============================
 
 n/a: not applicable at that stage. n/r: not run at that stage.
@@ -81,7 +84,11 @@ final report after the first of the top's ECO steps. N3b to N3e are
 ``signoff run`` figures (hold is the worst over the corners) on the
 layouts after the second timing ECO (bc32bc2), the fourth step (53698e6
 and eb1670d, stopped during its DRC), the fifth (7e48ba0; every check
-passed but port skew) and the sixth, the final layout (dce1626). P4 was signed
+passed but port skew) and the sixth, the final layout (dce1626). N5's row is
+the flow's own report after the sixth ECO step (flow of 041f440); N5a to
+N5c are ``signoff run`` figures on the sixth step's layout (in a folder of
+its own), the eighth's (flow of 6783c2c) and the ninth's, the final layout
+(d0c5929), the last two with ``make signoff-top SIGNOFF_ARGS=--record``. P4 was signed
 off again on its own layout with the eleven bench runs of 9932fb6 (SIGNOFF
 PASS, same figures). T5 is the flow's own final report, whose
 hold figure is its worst over both corners. The DRC column counts the
@@ -111,12 +118,15 @@ Records
   repaired RTL, the clock gates moved towards their enables, the ECO
   steps on sign-off's kind of extraction (useful skew, repeaters, clock
   twins, the partitions' clock and the port registers brought back to the
-  mean) and the sign-off runs (N1 to N3e).
+  mean) and the sign-off runs (N1 to N3e); the layout of the lap states,
+  the clock net behind a data buffer, the hold margin at the partitions'
+  outputs and the sign-off of release 1.1's top (N4, N5 to N5c).
 
 Pictures: ``whf_hitfind_placed.png`` and ``whf_top_placed.png`` (P2, T4),
 cells coloured by module, drawn from the placed databases;
 ``whf_hitfind_routed.png`` and ``whf_top_routed.png`` (P4, T8) and
 ``whf_top_limit_routed.png`` (release 1.1's ECO, L18), the metal layers of
-the GDS (``make pictures-routed``); ``whf_top_n3_routed.png``, release
-1.1's final top (N3e, the same script on that step's GDS); ``whf_top_congestion.png``, the global router's
+the GDS (``make pictures-routed``); ``whf_top_n3_routed.png``, the top of
+the RTL before the lap states (N3e, the same script on that step's GDS);
+``whf_top_n5_routed.png``, release 1.1's final top (N5c); ``whf_top_congestion.png``, the global router's
 congestion map of the top on its final placement (T5).

@@ -26,19 +26,19 @@ whf_top,bench_limit_event_words,22
 whf_top,bench_nolimit_accepts_lost,7
 whf_top,bench_samples_per_cycle,32
 whf_top,bench_segment_latency,23
-whf_top,cell_area_um2,651160
+whf_top,cell_area_um2,651843
 whf_top,core_area_um2,6.39861e+06
 whf_top,die_area_um2,6.51307e+06
 whf_top,excepted_endpoints,2506
 whf_top,exceptions,5
-whf_top,hold_slack_ns,0.030119
+whf_top,hold_slack_ns,0.030269
 whf_top,max_delays_ns,31.2
 whf_top,period_ns,12.475
-whf_top,power_mw,157.295
-whf_top,setup_slack_ns,0.10541
+whf_top,power_mw,157.297
+whf_top,setup_slack_ns,0.105559
 whf_top,synth_cells,40331
 whf_top,timed_endpoints,43584
-whf_top,wire_length_um,5.03649e+06
+whf_top,wire_length_um,5.03833e+06
 whf_top_limit,bench_cycles,4290
 whf_top_limit,bench_limit_accepts_lost,0
 whf_top_limit,bench_limit_cut_events,42

@@ -444,9 +444,158 @@ grant still crosses the die before them, then the segment builder's
 step gave the marker registers 2 to 7 clock buffers each (they launch with
 more than 5 ns to spare) and left five gate clones, which launch with less
 than the buffers would take. The fourth to sixth steps changed little:
-the last layout (``eco6``, 111,205 cells) misses setup by 0.326 ns and
-hold by 0.041 ns in the flow's report. Its sign-off was not run in this
-session, nor the project's own checks on it. The clock gate enables of
-the input buffers, which launch with too little room for useful skew,
-and the hold endpoints that the steps' repairs leave are what remains to
-be closed.
+the sixth step's layout (``eco6``, 111,205 cells) misses setup by 0.326 ns
+and hold by 0.041 ns in the flow's report.
+
+N5: sign-off of the sixth step's layout
+---------------------------------------
+
+``signoff run`` on ``eco6`` (development build, in a folder of its own)
+failed two checks and passed every other, DRC and LVS among them:
+
+::
+
+    FAIL  electrical   15 of 19 items passed
+          fail slew/func/ss_100C_1v60: 19 pins over; worst
+          clkbuf_leaf_170_clk_regs/A 1.684 ns (at most 1), sram_clock_421/A 1.684 ns
+    FAIL  slack        44 of 46 items passed
+          fail setup/func/ss_100C_1v60: -0.63323 ns (at least 0),
+          u_crossbar/gen_partition[1].u_input_buffer/read_ptr[0]$_DFFE_PN0P_/Q to
+          gate_clone_153/GATE; 7 of 20481 endpoints miss, by 2.957 ns in all
+
+Hold passed (+0.030 ns at ff), against the flow's -0.041 ns. Both misses
+have one cause. The first ECO step (``flow/eco.tcl``) puts a ``buf_8``
+beside every driver over the slew limit, and one of them was the clock
+net ``clknet_4_2__leaf_clk_regs``: its ``buf_8`` (``eco_slew_1023077``)
+drove 16 leaf buffers and two SRAM clock buffers spread over 700 x 840 um,
+at 1.684 ns of slew at ss, and brought them 1.35 ns after its input.
+The later steps give clock twins only to nets that a clock buffer drives,
+so it stayed. All seven setup misses start at ``read_ptr[0]`` of
+partition 1's input buffer, clocked through it at 6.66 ns where the tree's
+other leaves arrive at about 5.2 ns.
+
+Seventh and eighth steps: the clock net behind a data buffer
+------------------------------------------------------------
+
+The seventh step (``flow/eco7.tcl``) finds each data buffer in the clock
+network (from the clock port through buffers, inverters and clock gates),
+makes it a ``clkbuf_16`` and splits its sinks by k-means on their places
+into the fewest groups whose sinks lie within 250 um of their centre. The
+buffer keeps the group nearest to it; each other group gets a
+``clkbuf_16`` at its centre, fed from the buffer's input net. On ``eco6``
+it found only ``eco_slew_1023077``: four groups of 4, 10, 3 and 1 sinks, 3
+new clock buffers, 4 cells changed and 5 nets routed again. The sinks now
+arrive about 1.5 ns earlier at ss, in line with the rest of the tree.
+
+The eighth step runs ``flow/eco3.tcl`` again on the seventh's layout and
+its own extraction: before its edits the worst setup was -0.114 ns on
+``gate_clone_153`` (from -0.634 ns); it gave that gate and two more clock
+buffers for useful skew (4 in all), one slow clock net a twin, and
+repaired hold at ff. ``signoff run --only slack,electrical,clocks`` on its
+layout gave setup +0.105 ns, hold +0.030 ns, and no slew over its limit.
+``make signoff-top SIGNOFF_ARGS=--record`` on it (flow of commit 6783c2c,
+8 threads) gave SIGNOFF PASS whf_top (30 passed; not applicable: frozen,
+rebuilt, faults, record).
+
+The project's own checks on ``eco8`` ran one by one in the development
+build: ``bank-paths``, ``port-skew``, ``utilization``,
+``xcheck-netlist``, ``scan-shift``, ``bank-latency`` and
+``clock-latency`` passed. ``flat-timing`` failed hold at ff by 0.013 ns
+on two endpoints (TNS -0.014 ns):
+
+::
+
+    Startpoint: u_hitfind_1/u_merger/hit_data[27]$_DFF_PN0_
+    Endpoint: u_crossbar/gen_partition[1].u_input_buffer/gen_entry[0].value[34]$_DFF_P_
+       2.047 ^ u_hitfind_1/u_merger/hit_data[27]$_DFF_PN0_/Q
+       2.221 ^ .../gen_entry[0].value[34]$_DFF_P_/D
+       capture clock through eco3_skew_28 to eco3_skew_32, gate_clone_150
+                                    2.235
+                                   -0.013   slack (VIOLATED)
+
+Sign-off gave the same path +0.030 ns with the partition's fast view. The
+view's clock to output comes from the partition flow's single extraction,
+a few tens of ps above what flat timing gives on sign-off's parasitics,
+and the capture clock carries the five buffers of useful skew that the
+third step gave ``gate_clone_150``.
+
+Ninth step: hold margin at the partitions' outputs
+--------------------------------------------------
+
+The ninth step (``flow/eco9.tcl``) follows each partition output through
+the top's logic to the registers it reaches (144 output nets, 668
+registers), times each of them with 0.06 ns more hold uncertainty in its
+own session only, and repairs hold with the steps' usual 0.03 ns margin:
+17 hold buffers, 17 cells changed, 34 nets routed again; the flow's report
+gave setup +0.171 ns and hold -0.029 ns (its own extraction, all corners
+in one session).
+
+The first run of this step looked its clock pins up with the brackets of
+their names escaped twice, so that most of the 668 registers were not
+found (OpenSTA's STA-0363 warnings only) and it repaired 17 endpoints.
+Flat timing on its layout still failed hold at ff by 0.001 ns on
+``u_crossbar/gen_partition[3].u_input_buffer/gen_entry[3].value[7]``
+from ``u_hitfind_3/u_merger/hit_data[7]`` (+0.033 ns with the view). The
+step now takes the names as the database gives them and stops on a pin
+that it cannot find. Run again on the eighth step's layout (flow of
+commit d0c5929), it found 78 endpoints under the margin and inserted 28
+hold buffers (68 cells changed, 136 nets routed again); the flow's report
+gave setup +0.171 ns and hold +0.015 ns.
+
+Sign-off of N5
+--------------
+
+``make signoff-top SIGNOFF_ARGS=--record`` on the ninth step's layout
+(development build, 8 threads) gave:
+
+::
+
+    SIGNOFF PASS whf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==========================  =============================  =============================
+check                       ``eco8``                       ``eco9`` (final)
+==========================  =============================  =============================
+setup, ss, func             +0.105 ns                      +0.106 ns
+setup, ss, shift            +11.20 ns                      +11.20 ns
+hold, all corners           +0.030 ns                      +0.030 ns
+clock slew at tt            139.5 ps (limit 150)           139.5 ps
+port skew                   0.451 ns (limit 0.5)           0.451 ns
+mean clock arrival          5.094, 2.830, 1.843 ns         5.095, 2.830, 1.843 ns
+power (typical, workload)   157.3 mW                       157.3 mW
+static IR drop              0.33%                          0.33%
+placed cells, cell area     64,046, 651,160 um2            64,115, 651,843 um2
+wire length                 5.036 m                        5.038 m
+flat timing                 hold -0.013 ns at ff (fails)   setup +0.137 ns, hold +0.030 ns
+==========================  =============================  =============================
+
+The least setup slack at sign-off is on on the path from ``scan_in[7]`` into partition 3's scan input, which the view's margin holds; the top's own paths follow with +0.137 ns from partition 3's input buffer to the marker register of ring 31 and +0.150 ns on the enable of ``gate_clone_161``. The gate-level
+check ran the twelve bench runs, ``readout`` with its lapped, stall and
+overwrite parts and ``aging`` among them, on the synthesized netlist and
+on this layout's netlist: 24 of 24 passed.
+
+The project's own checks of ``make signoff`` then ran one by one on this
+layout in the development build, each in its own make: ``flat-timing``,
+``bank-paths``, ``port-skew``, ``utilization``, ``xcheck``,
+``xcheck-netlist``, ``scan-shift``, ``bank-latency``, ``clock-latency``,
+``handoff-check``, ``pin-table-check`` and ``routed-bad-inputs``. All of them
+passed: flat timing gave +0.137 ns of setup at ss and +0.030 ns of hold
+at ff, the bank paths' least setup slack was +0.550 ns (hub to bank
+registers), every bank's read latency was 4 cycles, and the scan shift
+went through all 19,940 scan flops in 17,173 cycles. ``handoff-check``
+failed on its first run, which started before sign-off had written its
+report (``no report build/signoff/whf_top/report.json``), and passed when
+run again after it. The load bench ran on this layout's netlists of both
+levels (``make bench-load-netlist``, Verilator): the stalls of 9,500 and
+9,800 cycles at ``WIRES = 8`` both passed, with the same output as on the
+RTL (2,697 and 2,656 readout words, 0 of the 78 events that must come out
+whole missing or flagged). With the kit's own flop models the netlist was
+inert (1 readout word, 80 errors): Verilator makes each line of a flop's
+edge table a process with a blocking assignment, so a register of the SRAM
+model clocked at the same edge takes the flop's new output. The netlist
+run therefore uses ``tb/models/sky130_sequential.v``, behavioural models
+of the netlists' scan flops, clock gate and lock-up latches written from
+their Liberty functions. On a copy of the netlist in which the data input
+of ``u_readout/u_scan/ring[0]`` was tied low, the same run failed (79
+errors, 61 of the 78 events not read out).
+Not run: a clean ``make signoff`` from a fresh clone with an empty build
+folder, and ``signoff run --release``.

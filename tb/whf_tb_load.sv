@@ -58,9 +58,15 @@ module whf_tb_load #(
   wire [31:0] ro_data;
   wire [7:0] scan_out;
 
+  // A netlist of the layout (WHF_NETLIST) is built at WIRES = 8 and has no
+  // parameter
+`ifdef WHF_NETLIST
+  whf_top dut (
+`else
   whf_top #(
     .WIRES(WIRES)
   ) dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
