@@ -599,3 +599,22 @@ of ``u_readout/u_scan/ring[0]`` was tied low, the same run failed (79
 errors, 61 of the 78 events not read out).
 Not run: a clean ``make signoff`` from a fresh clone with an empty build
 folder, and ``signoff run --release``.
+
+Release bars on the development build
+-------------------------------------
+
+To see whether release 1.1 would pass its release check before the clean
+build, ``signoff run --release`` ran on N5's development build, each level
+with an ``--out`` of its own:
+
+::
+
+    signoff run signoff/whf_top.toml --release --out build/signoff/release_top -j 6
+    SIGNOFF PASS whf_top: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff run signoff/whf_hitfind.toml --release --out build/signoff/release_hitfind -j 8
+    SIGNOFF PASS whf_hitfind: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The ``record`` check compared the top's figures with those that ``make
+signoff-top SIGNOFF_ARGS=--record`` had written (22 of 22 items passed).
+This is not release 1.1's release check, which runs on a clean ``make
+signoff`` from a fresh clone.
